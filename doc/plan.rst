@@ -1,0 +1,199 @@
+Atrium-PM implementation plan
+=============================
+
+Atrium-PM measures stage position for one receiver chip of a lithography
+scanner. A reference channel and three measurement channels each sample a 12-bit
+ADC at 133.33 MHz. Every channel runs its own Doppler-tracking loop. Each axis
+turns the phase of its channel against the reference into a 40-bit position,
+corrects the cyclic nonlinearity of the optics from a table, extrapolates to the
+stage controller's strobe and sends one position every four cycles on its own
+stream. A register file on the 50 MHz fabric clock configures the block and reads
+back captured samples. The block is one hardened level, ``atrium_pm``, in IHP
+SG13G2. The ports and registers are in :doc:`interface`.
+
+Numbers the design rests on
+---------------------------
+
+====================== ==============================================================
+Quantity               Value
+====================== ==============================================================
+core cycle             7.5 ns (133.33 MHz, the ADC sample clock)
+fabric cycle           20 ns (50 MHz), asynchronous to the core
+scan shift cycle       40 ns (25 MHz) on both clock ports
+fringe                 158.248 nm of stage travel (632.991 nm HeNe, plane-mirror double pass)
+split frequency        20 MHz, frequency word 644,245,094 (0x2666_6666)
+Doppler at 2.2 m/s     13.902 MHz, word 447,822,862, 0.104 fringe per sample
+mixer image            twice the carrier, 12.2 to 67.8 MHz over the speed range
+phase                  32-bit unsigned fraction of a cycle
+position               40-bit signed, 16 fractional bits (2.415 pm), about 1.33 m either way
+velocity               24-bit signed, bits 31:8 of the measurement integrator minus the reference integrator
+====================== ==============================================================
+
+Datapath arithmetic
+-------------------
+
+This section defines every stream value exactly. The reference model in
+``model/`` and the RTL both follow it register by register, and the testbench
+compares them bit for bit. Every register below is clocked by ``core_clk`` and
+reset to 0 by the core reset unless a different value is named. ``r <= e`` means
+that ``r`` takes the value of ``e`` at the rising edge that ends the current
+cycle, ``e`` being computed from register values of the current cycle. Widths
+are two's complement unless stated, ``>>>`` is an arithmetic shift (floor
+division), and every sum is taken exactly and then wrapped to the width of its
+register. ``cnt`` is a 2-bit free-running counter, 0 in cycle 0.
+
+Channel ``c`` (``pm_channel``, one for the reference and one for each axis)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The channel's configuration is ``freq`` (32 bits), ``kp`` and ``ki`` (4 bits each),
+the applied ``FREQ`` and ``LOOP`` fields.
+
+Input and alignment (12 bits)::
+
+    x0 <= adc sample of channel c
+    x1 <= x0
+
+Tracking loop. The loop runs from ``phase`` back to ``phase`` through eight
+registers (stages L0 to L7), so a change of ``phase`` in cycle ``n`` first moves
+``phase`` again in cycle ``n + 8``.
+
+========= =================================================================================
+Stage     Registers
+========= =================================================================================
+L0        ``p = phase[31:22]``, ``k = p[7:0]``, ``q = p[9:8]``:
+          ``sidx <= q[0] ? ~k : k``, ``cidx <= q[0] ? k : ~k``,
+          ``sneg <= q[1]``, ``cneg <= q[1] ^ q[0]``
+L1        ``smag <= T[sidx]``, ``cmag <= T[cidx]`` (11 bits), ``sneg1 <= sneg``, ``cneg1 <= cneg``
+L2        ``sin2 <= sneg1 ? -smag : smag``, ``cos2 <= cneg1 ? -cmag : cmag`` (12 bits), ``x2 <= x1``
+L3        ``ip <= x2 * cos2``, ``qp <= -(x2 * sin2)`` (24 bits)
+L4        ``ip1 <= ip``, ``ip2 <= ip1``, ``ip3 <= ip2``, ``isum <= ip + ip1 + ip2 + ip3`` (26 bits),
+          and the same for ``qp``, ``qsum``
+L5        ``e <= isum >= 0 ? qsum >>> 5 : (qsum >= 0 ? 524287 : -524287)`` (20 bits)
+L6        ``prop <= sat(e << kp)``, ``integ <= sat(integ + (e << ki))`` (32 bits)
+L7        ``phase <= phase + freq + integ + prop`` (32 bits, unsigned, modulo 2^32)
+========= =================================================================================
+
+``T[k] = floor(2047 * sin(2 * pi * (k + 0.5) / 1024) + 0.5)`` for ``k`` = 0 to 255, so
+``sin2`` and ``cos2`` are the sine and cosine of ``2 * pi * (p + 0.5) / 1024``.
+``sat(v)`` limits ``v`` to the range -2,147,483,647 to +2,147,483,647. The sums
+inside ``sat`` are taken exactly. ``x2`` meets ``sin2`` and ``cos2`` of the same cycle,
+so sample ``s(n)`` is mixed with ``phase`` of cycle ``n``.
+
+Arctangent input filter (``pm_lowpass``, 24 bits each, for ``I`` and alike for ``Q``)::
+
+    y1 <= y1 + (((isum >>> 1) - y1) >>> 3)
+    y2 <= y2 + ((y1 - y2) >>> 3)
+    y3 <= y3 + ((y2 - y3) >>> 3)
+    y4 <= y4 + ((y3 - y4) >>> 3)
+
+Each stage is a one-pole low-pass with a gain of 1 at DC and a group delay of 7
+samples. Together with the in-loop sum of four, the four stages attenuate the
+mixer image by 53 dB at 12.2 MHz and by more above it.
+
+Arctangent (``pm_atan``). In every cycle with ``cnt = 0`` the ring takes
+``xi = yi4 >>> 4`` and ``yi = yq4 >>> 4`` (20 bits), where ``yi4`` and ``yq4`` are the
+last stages of the two filters. It first folds the vector into the right half
+plane: if ``xi < 0`` then ``x = -xi``, ``y = -yi``, ``z = 0x8000``, else ``x = xi``,
+``y = yi``, ``z = 0``. Then, for ``i`` = 0 to 15, with ``x`` and ``y`` of 22 bits and ``z`` of
+16 bits (modulo 2^16)::
+
+    if y < 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    else:      x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``
+(``floor(65536 * atan(2^-i) / (2 * pi) + 0.5)``). The channel's residual register
+``res`` (16 bits, a signed fraction of a cycle) takes the final ``z`` eight cycles
+after the sample is taken: a sample taken in cycle ``t`` is visible in ``res`` from
+cycle ``t + 8`` to ``t + 11``. ``res`` holds its value in between.
+
+The channel passes ``phase``, ``integ`` and ``res`` to the axes.
+
+Axis ``k`` (``pm_axis``, measurement channel ``m = k + 1``, reference channel 0)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Band entry. The reference's values and the axis's own values pass one register
+stage each, so that both sides stay aligned::
+
+    pr <= phase_0    pm <= phase_m    ir <= integ_0    im <= integ_m
+    rr <= res_0      rm <= res_m
+
+Unwrap and duplicate position (``pm_unwrap``)::
+
+    rel      <= (pm - pr)[31:16]                      16 bits, unsigned
+    rel_prev <= rel
+    step     <= sign-extend to 40 bits of (rel - rel_prev) modulo 2^16
+    acc_a    <= preset_load ? preset : acc_a + step   40 bits
+    acc_b    <= preset_load ? preset : acc_b + step   40 bits, own adder
+
+The relative phase is truncated before the difference is taken, so the steps sum
+exactly and the accumulator never drifts from the phase. ``preset_load`` is 1 in
+the cycle after a PRESET command has loaded ``preset``. Copy B's compare input is
+``acc_b ^ mask``, where ``mask`` is ``1 << INJECT.BIT`` in the one cycle after an
+INJECT command lands and 0 otherwise. ``mismatch <= mismatch | (acc_a != (acc_b ^
+mask))`` with CLEAR acting as described in :doc:`interface`. ``invalid`` is set
+asynchronously by the core reset and cleared in the cycle in which
+``preset_load`` loads the copies.
+
+Output filter. The accumulator passes the same response as the arctangent's I
+and Q path (the sum of four followed by the four one-pole stages), so the
+ripple of the loop phase cancels between the two terms of the output::
+
+    a1 <= acc_a    a2 <= a1    a3 <= a2
+    s4 <= acc_a + a1 + a2 + a3                              42 bits
+    z1 <= z1 + (((s4 << 1) - z1) >>> 3)                     43 bits, 3 fractional bits
+    z2 <= z2 + ((z1 - z2) >>> 3)
+    z3 <= z3 + ((z2 - z3) >>> 3)
+    z4 <= z4 + ((z3 - z4) >>> 3)
+
+``s4`` covers the same samples as ``isum`` of the channels, one cycle later in the
+pipe, so ``z4`` and ``yi4`` of the same cycle belong together.
+
+Residual add, sampled every fourth cycle::
+
+    when cnt = 0:  zs0 <= z4 >>> 3, zs1 <= zs0, zs2 <= zs1    40 bits
+    when cnt = 1:  pos_raw <= zs2 + sign-extend(rm - rr modulo 2^16)
+                   vel_raw <= (im - ir)[31:8]                  24 bits
+
+Nonlinearity correction (``pm_nonlin_corr``). The correction table of the axis
+is read at address ``pos_raw[15:8]``, the fringe phase, in every cycle with
+``cnt = 2`` while the applied CORR_EN is 1::
+
+    when cnt = 3:  corr <= table read data                     16 bits
+    when cnt = 0:  pos_out <= pos_raw + (corr_en ? corr : 0)   40 bits
+                   vel_out <= vel_raw
+    corr_stopped <= !corr_en                                   reset value 1
+
+Strobe and data age (``pm_data_age``). ``d = (cnt - 1) mod 4`` counts the cycles
+since ``pos_out`` last changed::
+
+    strobe_r <= strobe    strobe_d <= strobe_r
+    event = strobe_r & !strobe_d
+    when event:  ext_pos <= pos_out + ((vel_out * (101 + 2 * d)) >>> 9)
+                 ext_vel <= vel_out
+                 pend <= 1
+    else when cnt = 1:  pend <= 0
+
+Stream (``pm_stream``)::
+
+    tvalid <= (cnt = 1)
+    when cnt = 1:  tdata <= pend ? {ext_vel, ext_pos} : {vel_out, pos_out}
+                   tuser <= {mismatch | invalid, pend}
+
+Capture (``pm_capture``). While not frozen, the cycle with ``tvalid`` = 1 writes
+``tdata`` at the write pointer of the capture SRAM, and the pointer then steps.
+Capture entry ``i`` is read at pointer + ``i``.
+
+Data age
+^^^^^^^^
+
+A sample taken at the ADC pin in cycle ``n`` is mixed with ``phase`` of cycle ``n``
+and reaches ``isum`` in cycle ``n + 5`` as one of four summed samples, whose centre
+lies 1.5 samples back. Each one-pole stage delays by 8 cycles at low frequency
+(its register and a group delay of 7). The filter outputs of cycle ``t`` therefore
+stand for the signal of cycle ``t - 38.5``, and the position computed from them is
+visible in ``pos_out`` from cycle ``t + 13`` to ``t + 16``. A strobe at the pin in
+cycle ``c - 1`` is seen as an event in cycle ``c = t + 13 + d``, so the value that it
+latches is ``50.5 + d`` cycles old. The extrapolation multiplies the velocity by
+exactly that age, in half cycles. A velocity LSB is 2^-8 of a position LSB per
+cycle, hence the shift by 9. The model measures the remaining error at constant
+speed and under acceleration, and the verification results state it.
