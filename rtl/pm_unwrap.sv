@@ -1,0 +1,173 @@
+// Position unwrap of one axis. We take the measurement phase against the
+// reference, truncate it to 16 fractional bits and add its change in every
+// cycle to two 40-bit accumulators, copy A and copy B, each with its own adder.
+// A comparator flags any difference between them, and copy A then passes a
+// low-pass of the same response as the channels' I and Q path.
+module pm_unwrap (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic [31:0]        pm,
+  input  logic [31:0]        pr,
+  input  logic               cmd_preset,
+  input  logic [39:0]        cmd_preset_value,
+  input  logic               cmd_inject,
+  input  logic [5:0]         cmd_inject_bit,
+  input  logic               cmd_clear,
+  output logic signed [42:0] z4,
+  output logic               mismatch,
+  output logic               invalid
+);
+
+  logic [15:0]        rel_next;
+  logic [15:0]        rel;
+  logic [15:0]        rel_prev;
+  logic [15:0]        step;
+  logic signed [39:0] step_wide;
+  logic               preset_clk;
+  logic [39:0]        preset;
+  logic               preset_load;
+  logic               inject_pending;
+  logic [5:0]         inject_bit;
+  logic [39:0]        mask;
+  logic               mismatch_now;
+  logic signed [39:0] acc_a;
+  logic signed [39:0] acc_b;
+  logic signed [39:0] a1;
+  logic signed [39:0] a2;
+  logic signed [39:0] a3;
+  logic signed [41:0] s4;
+  logic signed [42:0] z1;
+  logic signed [42:0] z2;
+  logic signed [42:0] z3;
+  logic signed [43:0] z1_error;
+  logic signed [43:0] z2_error;
+  logic signed [43:0] z3_error;
+  logic signed [43:0] z4_error;
+
+  // Relative phase and step
+  assign rel_next = 16'((pm - pr) >> 16);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rel <= '0;
+      rel_prev <= '0;
+      step <= '0;
+    end else begin
+      rel <= rel_next;
+      rel_prev <= rel;
+      step <= rel - rel_prev;
+    end
+  end
+
+  assign step_wide = 40'(signed'(step));
+
+  // Preset value, loaded on the command
+  pm_clock_gate u_preset_gate (
+    .clk(clk),
+    .enable(cmd_preset),
+    .test_enable(scan_en),
+    .gated_clk(preset_clk)
+  );
+
+  always_ff @(posedge preset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preset <= '0;
+    end else begin
+      preset <= cmd_preset_value;
+    end
+  end
+
+  // Command pulses, one cycle after landing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preset_load <= 1'b0;
+      inject_pending <= 1'b0;
+      inject_bit <= '0;
+    end else begin
+      preset_load <= cmd_preset;
+      inject_pending <= cmd_inject;
+      inject_bit <= cmd_inject_bit;
+    end
+  end
+
+  // Copy A
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_a <= '0;
+    end else if (preset_load) begin
+      acc_a <= preset;
+    end else begin
+      acc_a <= acc_a + step_wide;
+    end
+  end
+
+  // Copy B
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_b <= '0;
+    end else if (preset_load) begin
+      acc_b <= preset;
+    end else begin
+      acc_b <= acc_b + step_wide;
+    end
+  end
+
+  // Compare, with the injected bit flipped on copy B's side only
+  assign mask = inject_pending ? (40'd1 << inject_bit) : 40'd0;
+  assign mismatch_now = acc_a != (acc_b ^ mask);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch <= 1'b0;
+    end else begin
+      mismatch <= (mismatch & ~cmd_clear) | mismatch_now;
+    end
+  end
+
+  // The flag is set by reset and cleared only by a preset, because a reset
+  // clears both copies alike and the comparator cannot see it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invalid <= 1'b1;
+    end else if (preset_load) begin
+      invalid <= 1'b0;
+    end
+  end
+
+  // Sum of four
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a1 <= '0;
+      a2 <= '0;
+      a3 <= '0;
+      s4 <= '0;
+    end else begin
+      a1 <= acc_a;
+      a2 <= a1;
+      a3 <= a2;
+      s4 <= 42'(acc_a) + 42'(a1) + 42'(a2) + 42'(a3);
+    end
+  end
+
+  // Four one-pole stages
+  assign z1_error = (44'(s4) <<< 1) - 44'(z1);
+  assign z2_error = 44'(z1) - 44'(z2);
+  assign z3_error = 44'(z2) - 44'(z3);
+  assign z4_error = 44'(z3) - 44'(z4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z1 <= '0;
+      z2 <= '0;
+      z3 <= '0;
+      z4 <= '0;
+    end else begin
+      z1 <= z1 + 43'(z1_error >>> 3);
+      z2 <= z2 + 43'(z2_error >>> 3);
+      z3 <= z3 + 43'(z3_error >>> 3);
+      z4 <= z4 + 43'(z4_error >>> 3);
+    end
+  end
+
+endmodule
