@@ -1,0 +1,5 @@
+# atrium_pm
+
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
