@@ -67,7 +67,8 @@ of every axis, which only a preset clears, and returns the core configuration
 to the defaults of the register table. It does not change any fabric register.
 
 A fabric reset returns the fabric registers to their defaults. It does not
-disturb tracking, the position or the stream. The core keeps its last applied
+disturb tracking, the position, the stream, the capture's freeze state or the
+applied configuration. The core keeps its last applied
 configuration until software applies a new one.
 
 Either reset clears both halves of every handshake between the domains, so a
@@ -91,7 +92,8 @@ and until its synchronizer releases, the logic behind it accepts no transfer:
   reset, and ``pos_tvalid`` stays low.
 
 Fabric-local registers, held data and the correction table remain accessible
-during a core reset.
+during a core reset. When ``test_mode`` is 1 the synchronizers are bypassed, and
+``XSTATUS.CORE_RESET`` follows ``core_rst_n`` at the next fabric edge.
 
 Position stream
 ---------------
@@ -147,8 +149,12 @@ The register port is AHB-Lite with 32-bit data. Only word transfers are taken
 (``ahb_hsize`` = 2, address bits 1:0 are ignored); any other size ends with
 ERROR. An address that is not in the map ends with ERROR. A write to a read-only
 register ends with ERROR and changes nothing. Reads of ``COMMAND`` return 0.
-IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes two
-cycles, the first with ``ahb_hreadyout`` low, as AHB-Lite requires.
+A write to a core-side register or a capture entry ends with ERROR too. Bits
+outside the fields of a register read 0 and ignore writes. IDLE and BUSY
+transfers get a zero-wait OKAY. ``ahb_hreadyout`` is 1 with OKAY whenever no
+transfer to the block is in its data phase, also while ``ahb_hsel`` is low. An
+ERROR response takes two cycles, the first with ``ahb_hreadyout`` low, as
+AHB-Lite requires.
 
 Fabric-local registers answer with no wait state. Held data and ``COMMAND``
 wait while the configuration crossing is busy. Core-side registers and capture

@@ -262,3 +262,93 @@ one destination period, so that the held data is stable when its qualifier
 arrives. Each reset is asserted asynchronously and released through a two-flop
 synchronizer of its own domain. The far domain's reset reaches the near half of
 every handshake through a synchronizer of the near domain.
+
+Floorplan
+---------
+
+The data flows from west to east, and the core is cut into one horizontal band
+for each axis, axis 0 to the south. Each band holds its axis from the ADC input
+registers near the west edge to its stream pins on the east edge. The band's
+correction and capture SRAMs form one strip along its north side, flush with the
+east core edge, the two-port macro west of the single-port one, both in R0 so
+that their pins on the south edge face the back end below them. The top band's
+strip is flush with the north edge. A strip is 1,214 um wide and 137 um tall.
+
+The SRAMs block Metal1 to Metal4 over their whole area, so no signal crosses a
+strip from north to south. Every north-south route passes the macro-free column
+west of the strips. That column holds the reference channel at mid height, the
+register file and the AHB-Lite slave in its north corner and the strobe register
+near its pin. The channels beside and under the strips congest first, so their
+placement density is limited from the first placement (see ``flow/README.rst``).
+
+Outline
+^^^^^^^
+
+The outline is sized from the synthesized netlist with
+``flow/size_outline.py``, which prints its arithmetic for every run. For the
+first full netlist it gave:
+
+================================================ ==================
+Quantity                                         Value
+================================================ ==================
+standard cells after synthesis                   60,139 (872,906 um2)
+flops that become scan flops                     7,309 (+106,092 um2)
+allowance for the clock trees and repair         15%
+standard-cell area to plan for                   1,125,847 um2
+six SRAM macros                                  452,103 um2
+core area at 48% utilization                     3,287,397 um2
+core                                             2,230.08 x 1,481.76 um
+die (3:2)                                        2,245.32 x 1,496.88 um
+================================================ ==================
+
+Utilization is the placed standard-cell area without fill and decap, plus the
+macro area, over the core area, measured on the routed design
+(``scripts/check_utilization.py``). The macro-free west column is about
+1,016 um wide, wider than the 700 to 800 um first planned, because the design
+synthesizes to about 60,000 cells rather than the 43,000 estimated.
+
+Power grid
+^^^^^^^^^^
+
+Metal1 and Metal5 both run east-west in this kit, so Metal5 straps could only
+feed the rails right under them. The Metal1 rails therefore join vertical
+TopMetal1 straps (2.2 um wide at a 75.6 um pitch) through via stacks, and those
+straps are the block's supply pins. Metal5 straps (2 um at a 20 um pitch) run
+only over the SRAM strips, where they cross the macros' Metal4 supply pins and
+meet the TopMetal1 straps. The static drop budget is 3% of the supply on each
+rail, measured from the TopMetal1 pins.
+
+Timing budgets
+--------------
+
+Loop stages
+^^^^^^^^^^^
+
+The loop has one stage per register of the table in "Datapath arithmetic", and
+each stage is short. The two one-cycle recurrences are the phase accumulator
+(a carry-save stage of four operands and one 32-bit adder) and the integrator
+(a 36-bit adder beside its two limit compares, ending in the load select). The
+loop clamp of the first late change only moves the integrator's and the
+proportional term's limits, so both recurrences keep at least 2.2 ns of setup
+slack at the slow corner for the compare and select that the clamp may add.
+Synthesis and repair bound the paths into these registers 2.2 ns inside the
+clock to keep that reserve. The constraints for sign-off hold the full period.
+
+SRAM read path
+^^^^^^^^^^^^^^
+
+A read of either macro takes 5.1 to 5.3 ns from the clock at the slow corner.
+With 0.25 ns of uncertainty, 5% derate on the access and about 0.1 ns of setup,
+a flop right beside the output pins keeps about 1.5 ns for the wire, so every
+SRAM output is registered next to the macro. The SRAM inputs need up to 0.35 ns
+of hold at the fast corner, which hold repair meets with delay cells along the
+pin edges, inside the 30 um keep-out band below each strip.
+
+Port budgets
+^^^^^^^^^^^^
+
+The ADC inputs arrive 2.7 ns after the core clock and go straight into the
+channel's input register ``x0``, placed near the west edge. The streams leave
+from the beat registers of ``pm_stream`` and must be valid 3.4 ns before the
+next edge. The AHB-Lite ports and ``irq`` have 9 ns each way on the fabric
+clock, and every output is driven from a flop.
