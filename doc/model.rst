@@ -35,7 +35,7 @@ the core reset, modulo 4.
 
 A block of 10^6 cycles of one channel pair and one axis runs in about 17 s on
 one core of the project machine (``python3 model/studies.py dr1`` prints the
-time). ``python3 model/gen_cases.py`` writes all six test cases in under 4 s.
+time). ``python3 model/gen_cases.py`` writes all seven test cases in under 4 s.
 
 Using the model
 ---------------
@@ -96,27 +96,41 @@ Test cases
 ----------
 
 ``python3 model/gen_cases.py`` writes three files per case into ``tests/cases/``,
-in the formats that the testbench reads, all in the reset configuration (no
-APPLY, no preset, correction off). The stimulus file has one line per cycle
-from cycle 0, the beats file one line per beat from the beat in cycle 2, and the
-info file the cycle and beat counts and each channel's ``INTEGRATOR`` and
-``PHASE`` after the last cycle. Before it writes a case, the generator checks
-that every tracked axis stays within 0.02 fringe (1,311 LSB) of the optical
-position from cycle 2,000 on, and for ``full_scale`` that the swept integrator
-ends at full scale. A case that fails is not written and the script exits
-with 1. Seeds are fixed, so the files are the same on every run.
+in the formats that the testbench reads. The stimulus file has one line per
+cycle from cycle 0, the beats file one line per beat from the beat in cycle 2,
+and the info file the cycle and beat counts, each channel's ``INTEGRATOR`` and
+``PHASE`` in the first cycle after the case, and the case's APPLY commands with
+their landing cycles, ``FREQ`` and ``LOOP``. Every case except ``freq_apply``
+runs in the reset configuration (no APPLY, no preset, correction off).
+
+Every case ends with a quiet tail of 64 cycles, in which the ADC words are 0 and
+the strobe is low. Ten such cycles drain every loop, so that e and the
+proportional term stay 0 from then on. Each integrator then holds, and each
+phase advances by ``FREQ`` plus its integrator in every cycle, which lets the
+testbench compare both registers with the info file at any time after the
+case. The generator checks at the end of the tail that no sample is left in
+any loop. It also checks that every tracked axis stays within 0.02 fringe
+(1,311 LSB) of the optical position from cycle 2,000 until the tail (in
+``freq_apply`` until its second APPLY), and for ``full_scale`` that the swept
+integrator ends at full scale. A case that fails is not written and the script
+exits with 1. Seeds are fixed, so the files are the same on every run.
 
 ============== ======= ==================================================================================
 Case           Cycles  Content
 ============== ======= ==================================================================================
-``workload``   20,000  all three axes ramp between speeds up to 2.2 m/s in both directions, at up to
+``workload``   20,064  all three axes ramp between speeds up to 2.2 m/s in both directions, at up to
                        133,000 m/s2, with 188 strobe events at random times, among them bursts of three
                        events two cycles apart, and events at every value of ``cnt``
-``speed_neg``  8,000   every axis ramps from rest to -2.2 m/s in 3,000 cycles and holds
-``speed_zero`` 8,000   every axis at rest
-``speed_pos``  8,000   every axis ramps from rest to +2.2 m/s in 3,000 cycles and holds
-``ref_offset`` 8,000   split frequency 20.1 MHz, axes ramp to +1.5, -0.7 and +2.2 m/s
-``full_scale`` 13,000  channel 3 is swept past the Nyquist frequency until its integrator is at full scale
+``speed_neg``  8,064   every axis ramps from rest to -2.2 m/s in 3,000 cycles and holds
+``speed_zero`` 8,064   every axis at rest
+``speed_pos``  8,064   every axis ramps from rest to +2.2 m/s in 3,000 cycles and holds
+``ref_offset`` 8,064   split frequency 20.1 MHz, axes ramp to +1.5, -0.7 and +2.2 m/s
+``full_scale`` 13,064  channel 3 is swept past the Nyquist frequency until its integrator is at full scale
+``freq_apply`` 9,064   the ADC words are 0 until cycle 600, and an APPLY in cycle 64 sets ``FREQ`` of every
+                       channel to 0x275C_28F6 (20.5 MHz). The split frequency is 20.5 MHz and steps to
+                       20.7 MHz in one cycle at cycle 5,000, and the axes ramp to -1.0, +0.5 and +2.2 m/s.
+                       An APPLY in cycle 7,000 sets KP_SHIFT 15 and KI_SHIFT 10, which drive every
+                       proportional term and integrator into both of their limits
 ============== ======= ==================================================================================
 
 Every case has strobe events at random times. The largest
