@@ -17,9 +17,17 @@ SYNTH_DIR = $(BUILD)/synth
 COUNTS_DIR = $(BUILD)/synth_counts
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
-PLATFORM_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+PLATFORM_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+PLATFORM_LEF = $(PLATFORM_DIR)/lef
 SRAM_LEFS = $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 FLOW_COMMON = flow/settings.tcl flow/read_kit.tcl
+SCENES_COMMON = flow/settings.tcl flow/read_scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+SCENES_ENV = SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) RC_TCL=$(RC_TCL)
+KIT_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 export FLOW_DIR = flow
 export FLOW_THREADS
 
@@ -30,7 +38,8 @@ stamp = echo "$$hash" > $@.hash
 failed = { rm -f $@ $@.hash; echo "$@ failed, see $(@D)"; exit 1; }
 
 .PHONY: synth synth-counts floorplan gplace place place-timing place-picture check-floorplan check-floorplan-bad \
-	ci-flow ci-flow-checks ci-flow-checks-bad ci-equiv ci-early
+	ci-flow ci-flow-checks ci-flow-checks-bad ci-equiv ci-early cts groute droute final gds route-timing route-pictures \
+	check-clocks check-clocks-bad check-utilization check-utilization-bad signoff-full
 
 synth: $(SYNTH_DIR)/atrium_pm.v
 synth-counts: $(COUNTS_DIR)/cell_counts.txt
@@ -39,6 +48,13 @@ gplace: $(PLACE_DIR)/gplace.odb
 place: $(PLACE_DIR)/place.odb
 place-timing: $(PLACE_DIR)/timing.rpt
 place-picture: $(PLACE_DIR)/atrium_pm_placed.png
+cts: $(CTS_DIR)/cts.odb
+groute: $(ROUTE_DIR)/groute.odb
+droute: $(ROUTE_DIR)/droute.odb
+final: $(FINAL_DIR)/atrium_pm.def
+gds: $(FINAL_DIR)/atrium_pm.gds
+route-timing: $(FINAL_DIR)/timing.rpt
+route-pictures: $(FINAL_DIR)/atrium_pm.png $(FINAL_DIR)/atrium_pm_small.png
 
 # Synthesis
 $(SYNTH_DIR)/atrium_pm.v: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
@@ -83,6 +99,90 @@ $(PLACE_DIR)/timing.rpt: $(PLACE_DIR)/place.odb $(SDC_FUNC) flow/read_kit.tcl fl
 
 $(PLACE_DIR)/atrium_pm_placed.png: $(PLACE_DIR)/place.def flow/picture.tcl
 	@$(unchanged) || { PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1 && $(stamp) || $(failed); }
+
+# Clock trees, then repair behind them
+$(CTS_DIR)/trees.odb: $(PLACE_DIR)/place.odb $(SCENES_COMMON) flow/cts.tcl flow/clock_bands.tcl
+	@mkdir -p $(@D)
+	@$(unchanged) || { STAGE_DIR=$(@D) PLACE_DB=$< $(SCENES_ENV) $(LAYOUT) flow/cts.tcl > $(@D)/trees.log 2>&1 && $(stamp) || $(failed); }
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/trees.odb $(SCENES_COMMON) flow/cts_repair.tcl
+	@$(unchanged) || { STAGE_DIR=$(@D) TREES_DB=$< $(SCENES_ENV) $(LAYOUT) flow/cts_repair.tcl > $(@D)/cts.log 2>&1 && $(stamp) || $(failed); }
+	@grep "^after repair" $(@D)/cts.log
+
+# Routing
+$(ROUTE_DIR)/groute.odb: $(CTS_DIR)/cts.odb $(SCENES_COMMON) flow/groute.tcl
+	@mkdir -p $(@D)
+	@$(unchanged) || { STAGE_DIR=$(@D) CTS_DB=$< $(SCENES_ENV) $(LAYOUT) flow/groute.tcl > $(@D)/groute.log 2>&1 && $(stamp) || $(failed); }
+	@grep -E "^(global route|after repair)|GRT-9010|GRT-0018" $(@D)/groute.log
+$(ROUTE_DIR)/groute.guide: $(ROUTE_DIR)/groute.odb
+
+# Detailed routing runs on ROUTE_THREADS, which may exceed FLOW_THREADS when nothing else runs.
+ROUTE_THREADS ?= $(FLOW_THREADS)
+$(ROUTE_DIR)/droute.odb: $(ROUTE_DIR)/groute.odb $(ROUTE_DIR)/groute.guide $(SCENES_COMMON) flow/droute.tcl
+	@$(unchanged) || { STAGE_DIR=$(@D) GROUTE_DB=$< GUIDES=$(ROUTE_DIR)/groute.guide FLOW_THREADS=$(ROUTE_THREADS) $(SCENES_ENV) \
+		$(LAYOUT) flow/droute.tcl > $(@D)/droute.log 2>&1 && $(stamp) || $(failed); }
+
+# Fill, checks and final views
+$(FINAL_DIR)/atrium_pm.def: $(ROUTE_DIR)/droute.odb $(SCENES_COMMON) flow/final.tcl
+	@mkdir -p $(@D)
+	@$(unchanged) || { STAGE_DIR=$(@D) DROUTE_DB=$< $(SCENES_ENV) $(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 && $(stamp) || $(failed); }
+	@grep "^routed layout" $(@D)/final.log
+$(FINAL_DIR)/atrium_pm.odb $(FINAL_DIR)/atrium_pm.v: $(FINAL_DIR)/atrium_pm.def
+
+# GDS: the final DEF with the kit's cell and SRAM layouts, merged by KLayout
+$(FINAL_DIR)/atrium_pm.gds: $(FINAL_DIR)/atrium_pm.def flow/gds.py $(KIT_GDS)
+	@$(unchanged) || { klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lef_files="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS)" -rd cell_gds="$(KIT_GDS)" \
+		> $(@D)/gds.log 2>&1 && $(stamp) || $(failed); }
+	@tail -1 $(@D)/gds.log
+
+# Routed timing, and its parasitics for the clock check
+$(FINAL_DIR)/timing.rpt: $(FINAL_DIR)/atrium_pm.odb $(SCENES_COMMON) flow/report_routed.tcl
+	@$(unchanged) || { STAGE_DIR=$(@D) FINAL_DB=$< $(SCENES_ENV) $(LAYOUT) flow/report_routed.tcl > $(@D)/timing.log 2>&1 && $(stamp) || $(failed); }
+	@sed -n '1,/^$$/p;/^channel/,/^$$/p' $@
+$(FINAL_DIR)/atrium_pm.spef: $(FINAL_DIR)/timing.rpt
+
+# Pictures of the routed layout, for the README and a larger one
+$(FINAL_DIR)/atrium_pm.png: $(FINAL_DIR)/atrium_pm.def flow/picture.tcl
+	@$(unchanged) || { PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=2400 $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1 && $(stamp) || $(failed); }
+$(FINAL_DIR)/atrium_pm_small.png: $(FINAL_DIR)/atrium_pm.def flow/picture.tcl
+	@$(unchanged) || { PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 $(PICTURE) flow/picture.tcl > $(@D)/picture_small.log 2>&1 && $(stamp) || $(failed); }
+
+# Clock trees held to their leaf limits, at three corners
+# On the routed design they are timed on its extracted parasitics; give CLOCK_SPEF= for a placed one.
+CLOCK_DB ?= $(FINAL_DIR)/atrium_pm.odb
+CLOCK_SPEF ?= $(FINAL_DIR)/atrium_pm.spef
+CLOCK_REPORTS = $(foreach corner,slow typ fast,$(dir $(CLOCK_DB))clocks_$(corner).txt)
+$(dir $(CLOCK_DB))clocks_%.txt: $(CLOCK_DB) $(CLOCK_SPEF) $(SDC_FUNC) flow/settings.tcl flow/report_clocks.tcl
+	@$(unchanged) || { CORNER=$* CLOCK_DB=$< CLOCK_REPORT=$@ SDC_FUNC=$(SDC_FUNC) RC_TCL=$(RC_TCL) \
+		$(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(LAYOUT) flow/report_clocks.tcl > $(@:.txt=.log) 2>&1 && $(stamp) || $(failed); }
+
+check-clocks: $(CLOCK_REPORTS)
+	python3 scripts/check_clocks.py --settings flow/settings.tcl $(CLOCK_REPORTS)
+
+# The check must fail on trees that break its limits: a reserved leaf with seven sinks, a clock net with nine.
+check-clocks-bad: $(CLOCK_REPORTS)
+	python3 scripts/make_bad_clock_report.py $(dir $(CLOCK_DB))clocks_typ.txt $(BUILD)/bad_clocks_typ.txt
+	@if python3 scripts/check_clocks.py --settings flow/settings.tcl $(dir $(CLOCK_DB))clocks_slow.txt $(BUILD)/bad_clocks_typ.txt \
+		$(dir $(CLOCK_DB))clocks_fast.txt > $(BUILD)/bad_clocks.log; then echo "check_clocks passed trees that break its limits"; exit 1; \
+	else grep -E "^FAIL" $(BUILD)/bad_clocks.log; echo "check_clocks rejects the bad trees, as it must"; fi
+
+# Utilization of the routed design as the plan defines it
+UTILIZATION_CHECK = python3 scripts/check_utilization.py --settings flow/settings.tcl --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(addprefix --lef ,$(SRAM_LEFS))
+check-utilization: $(FINAL_DIR)/atrium_pm.def
+	$(UTILIZATION_CHECK) $<
+
+# The check must fail on a layout whose core has grown by a tenth in each direction.
+check-utilization-bad: $(FINAL_DIR)/atrium_pm.def
+	python3 scripts/make_bad_utilization.py $< $(BUILD)/bad_utilization.def
+	@if $(UTILIZATION_CHECK) $(BUILD)/bad_utilization.def > $(BUILD)/bad_utilization.log; then \
+		echo "check_utilization passed a core that is too large"; exit 1; \
+	else grep -E "^FAIL" $(BUILD)/bad_utilization.log; echo "check_utilization rejects the bad layout, as it must"; fi
+
+# The whole sign-off on the final layout; it takes an hour or more
+signoff-full: $(FINAL_DIR)/atrium_pm.def $(FINAL_DIR)/atrium_pm.gds $(SYNTH_DIR)/atrium_pm.v
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
 
 # Floorplan and scan targets held on a placed DEF
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(PLATFORM_LEF)/sg13g2_tech.lef \

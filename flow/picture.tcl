@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a layout
 
 set kit /opt/pdk/ihp-sg13g2/libs.ref
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
@@ -8,4 +8,4 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1500 $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1500}] $::env(PICTURE_PNG)

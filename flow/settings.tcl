@@ -33,3 +33,31 @@ set copy_box 80.0
 set copy_gap 40.0
 set copy_distance 30.0
 set scan_chains_core 7
+
+# Clock tree
+# Every leaf is built with six sinks, two under the kit's fanout limit of 8, so that a flop added later finds room on
+# the leaf beside it. The registers below must keep that room, and the clock check holds their leaves to it.
+set cts_leaf_sinks 6
+set cts_max_skew 0.15
+set clock_band_buffer sg13g2_buf_16
+set reserved_leaf_sinks 6
+set reserved_leaf_slew 0.100
+set reserved_leaf_registers {
+  *.u_nco.* *.u_phase_detect.* *.u_sincos.* *.u_mixer.* *.u_lowpass_i.product* *.u_lowpass_q.product*
+  *.u_lowpass_i.sum* *.u_lowpass_q.sum* *.u_unwrap.mismatch* *.u_unwrap.invalid*
+}
+set hold_margin 0.1
+
+# Routing
+# The adjustments hold back a share of the tracks for pin access. Larger shares (0.65 on Metal2 and 0.5 on Metal3)
+# left over a thousand tracks of overflow at the west ends of the strips, where every route between bands passes.
+set route_layer_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0 Metal5 0}
+set antenna_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair margins
+# The flow extracts with the platform's nominal rules, and sign-off reads 12% more capacitance at the slow corner.
+set cap_margin 15
+set slew_margin 10
+set routed_setup_margin 0.15
+set routed_hold_margin 0.05

@@ -5,7 +5,8 @@ patience = 3
 
 [files]
 synth = "build/synth/atrium_pm.v"
-def = "build/place/place.def"
+def = "build/final/atrium_pm.def"
+gds = "build/final/atrium_pm.gds"
 
 [[mode]]
 name = "func"
@@ -20,3 +21,66 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
+
+# Register port inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "only word transfers are taken, so address bits 1:0 are ignored. A burst is taken beat by beat, so neither the burst type nor SEQ against NONSEQ matters, and protection and lock carry nothing for a register file"
+
+# Resets
+# Each reset is released through a two-flop synchronizer in its own domain and one in the other domain, for the far
+# half of every handshake.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_meta", "u_core_reset_sync.sync_out", "u_core_reset_fab_sync.sync_meta", "u_core_reset_fab_sync.sync_out"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through reset synchronizers on core_clk and fab_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.sync_meta", "u_fab_reset_sync.sync_out", "u_fab_reset_core_sync.sync_meta", "u_fab_reset_core_sync.sync_out"]
+modes = ["func"]
+reason = "the fabric reset is asserted asynchronously and released through reset synchronizers on fab_clk and core_clk"
+
+# Toggles and sticky status levels into two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.fab_req", "u_cfg_cdc.core_ack", "u_readback_cdc.fab_req", "u_readback_cdc.core_ack"]
+reason = "request and acknowledge toggles of the configuration and read-back handshakes, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_axis[*].u_axis.u_unwrap.mismatch", "g_axis[*].u_axis.u_unwrap.invalid", "g_axis[*].u_axis.u_nonlin_corr.corr_stopped"]
+reason = "sticky status levels of each axis, synchronized on fab_clk for the status register and the interrupt"
+
+# Held data, qualified by the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_channel[*].freq", "u_regs.g_channel[*].kp_shift", "u_regs.g_channel[*].ki_shift", "u_regs.held_corr_en", "u_regs.held_apply"]
+reason = "held configuration, loaded into the applied registers through the apply clock gate, whose enable is the landing cycle of the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_preset", "u_regs.g_axis[*].preset_hi", "u_regs.g_axis[*].preset_lo", "u_regs.held_clear", "u_regs.held_inject", "u_regs.held_freeze", "u_regs.held_run"]
+reason = "held commands and their operands, which the core takes only in the landing cycle of the synchronized request toggle"
+
+# The core samples the injected bit number in every cycle, not only on landing, and uses it only in the cycle after
+# the landing, while the mask is applied. The held value has then been still since the request toggle.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.held_inject_bit"]
+to = ["g_axis[*].u_axis.u_unwrap.inject_bit"]
+reason = "sampled in every core cycle and used only in the cycle after the landing of the synchronized request toggle, while the fabric holds it still"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readback_cdc.fab_sel_held"]
+reason = "read-back selector, held by the fabric from its request toggle until the acknowledge returns, and used by the core only while the synchronized request is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readback_cdc.hold_data", "u_readback_cdc.hold_error"]
+reason = "core holding register of the read-back, which the fabric reads only once the synchronized acknowledge has returned"

@@ -1,0 +1,27 @@
+# Detailed routing
+
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+set out $::env(STAGE_DIR)
+set database $::env(GROUTE_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/read_scenes.tcl
+read_guides $::env(GUIDES)
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $out/droute_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# Repair on extracted wires
+# Routed wires to far loads come out longer than their global routes, most of all on the reference phase, which
+# every axis reads. The loop reserve is bounded here as in the earlier repairs.
+set_max_delay [expr {7.5 - 0.25 - 2.2}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
+# scan_en is held by case analysis in both modes, which hides the slew of its buffer tree from the repair, and some
+# of its routes go round the strips. The functional mode lets it switch in this session alone.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -design_args [list -case_ports -cap_margin $cap_margin -slew_margin $slew_margin] \
+  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+
+write_db $out/droute.odb

@@ -1,0 +1,7 @@
+stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+global route; one-call clock tree; shares 0.65/0.5/0.15; before repair,-1.404,,-0.733,6352,,
+global route; banded clock tree; shares 0.15/0.1/0; after repair,0.213,0.000,0.101,24,,
+detailed route 1; no routed repair; flow extraction,0.187,0.000,0.057,6,0,1080980
+detailed route 2; port buffers and routed repair; sign-off timing,-0.106,-0.106,0.096,37,0,1083966
+detailed route 3; repair margins; sign-off timing,0.020,0.000,0.106,39,0,
+detailed route 4; scan_en repaired; sign-off timing,0.021,0.000,0.101,39,0,1084933
