@@ -5,6 +5,7 @@ BUILD ?= build
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
 .PHONY: cases cases-check bench signoff-function ci
 
