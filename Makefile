@@ -7,7 +7,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 
-.PHONY: cases cases-check bench signoff-function ci
+.PHONY: cases cases-check bench signoff-function ci signoff
 
 # Test cases from the reference model
 cases:
@@ -23,9 +23,20 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 # Continuous integration: the function checks run beside the flow, then the gate-level checks of the placed netlist
 ci:
 	@mkdir -p $(BUILD)/ci
 	@scripts/ci_steps.sh $(BUILD)/ci
+
+# Sign-off: the whole flow to GDS and the hand-off views, the sign-off command, and the project's own checks of the
+# targets that the command does not measure, on the final layout and netlist
+FINAL_CHECKS = CHECK_DEF=$(BUILD)/final/atrium_pm.def CHECK_NETLIST=$(BUILD)/final/atrium_pm.v
+
+signoff: final gds route-timing views
+	$(MAKE) signoff-full
+	$(MAKE) check-clocks check-clocks-bad
+	$(MAKE) check-utilization check-utilization-bad
+	$(MAKE) $(FINAL_CHECKS) check-floorplan check-floorplan-bad
+	$(MAKE) $(FINAL_CHECKS) scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
