@@ -15,7 +15,9 @@ read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 
 # Design
-read_rtl -top atrium_pm -parameter AXES=3 {*}$rtl_files
+# AXES is 3; the environment may set another value for a trial count.
+set axes [expr {[info exists env(AXES)] ? $env(AXES) : 3}]
+read_rtl -top atrium_pm -parameter AXES=$axes {*}$rtl_files
 
 # The hierarchical form only serves the cell counts by module.
 if {$netlist_form eq "hierarchical"} {
