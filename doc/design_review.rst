@@ -5,7 +5,8 @@ Before any design work the plan was reviewed against the requirements alone, by
 working concrete cases through it: ordinary operation, limits and errors, mode
 changes, and the budgets. Each finding below came with a failing case, and the
 plan was changed as stated. A finding stays open until the test or run that
-covers it has landed and passed. The status column names that run.
+covers it has landed and passed. The status column names that run, and which
+part still waits for the two late changes.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ covers it has landed and passed. The status column names that run.
        truncated values, so they sum exactly.
      - Model run of 10^6 samples at 1 m/s with zero drift; bit-exact stream
        comparison in every bench run.
-     - open
+     - closed: ``runs/model_dr1.rst``, bench runs
    * - DR-2
      - high
      - The mixer image at twice the carrier passes the in-loop sum of four (gain
@@ -38,7 +39,7 @@ covers it has landed and passed. The status column names that run.
        66.7 MHz by at least 40 dB, and its delay is part of the data age.
      - Model sweep at -2.2, 0 and +2.2 m/s with the peak position error; bench runs
        at those speeds, bit-exact with the model.
-     - open
+     - closed: ``runs/model_dr2.rst``, bench speed runs
    * - DR-3
      - medium
      - An injected bit in copy A moved the streamed position by whole fringes, and
@@ -48,7 +49,7 @@ covers it has landed and passed. The status column names that run.
        both registers alone.
      - Bench run that injects while tracking, sees status, interrupt and
        ``tuser[1]``, clears them and sees the position run on unchanged.
-     - open
+     - closed: bench run ``inject``
    * - DR-4
      - low
      - The reference reached each band through a register and the axis's own phase
@@ -56,7 +57,7 @@ covers it has landed and passed. The status column names that run.
        offset of 0.150 fringe that moves with the split frequency.
      - The axis's phase, integrator and residual pass an equal register stage.
      - Bit-exact bench run with the reference offset from 20 MHz.
-     - open
+     - closed: bench run ``ref_offset``
    * - DR-5
      - high
      - After an odd number of applies, a fabric reset alone flipped the
@@ -69,7 +70,7 @@ covers it has landed and passed. The status column names that run.
      - Bench runs of each reset alone in mid-traffic after one and after two
        applies, a core reset during a read-back, and an access in the first cycle
        after each reset.
-     - open
+     - closed: bench run ``resets``
    * - DR-6
      - high
      - The configuration crossing had no acknowledge. The core loads held data 15
@@ -80,7 +81,7 @@ covers it has landed and passed. The status column names that run.
        that loads both copies.
      - Bench runs of back-to-back writes and commands at several clock phases and
        seeds, and a preset followed at once by another write.
-     - open
+     - closed: bench runs ``config``
    * - DR-7
      - medium
      - A load enable with no function in the base design is constant and removed by
@@ -90,7 +91,7 @@ covers it has landed and passed. The status column names that run.
        design, and the clamp only moves the threshold.
      - Bench run that drives an integrator to full scale without a wrap; the
        instance count of the loop clamp change.
-     - open
+     - bench part closed (``full_scale``, ``freq_apply``); instance count open until the loop clamp change
    * - DR-8
      - high
      - A 2 ns core reset cleared both copies together, so no mismatch showed and the
@@ -100,7 +101,7 @@ covers it has landed and passed. The status column names that run.
        marks the position invalid in ``tuser[1]`` and in status.
      - Bench run with a core reset shorter than a cycle in mid-traffic, checking
        ``tuser[1]`` and status until the preset.
-     - open
+     - closed: bench run ``resets``
    * - DR-9
      - high
      - Sixteen micro-rotations in four cycles meant four dependent rotations a
@@ -109,7 +110,7 @@ covers it has landed and passed. The status column names that run.
        holding two samples and giving one result every four cycles.
      - Placed and routed slack of the arctangent paths at the slow corner in the
        run records; bit-exact bench comparison.
-     - open
+     - closed: ``runs/route_first_layouts.rst``
    * - DR-10
      - high
      - The kit's fanout limit of 8 holds on clock nets too. A clamp flop would be a
@@ -119,14 +120,14 @@ covers it has landed and passed. The status column names that run.
        most six sinks with slew margin.
      - The clock check script's list of those leaves after the tree; the
        electrical check of both change runs.
-     - open
+     - tree part closed: ``make check-clocks``; change runs open
    * - DR-11
      - medium
      - The planned core gave 16.9 um2 a cell, but 4,500 to 6,000 scan flops at
        63.5 um2 need 725,000 to 890,000 um2 of cells, 51 to 58% utilization.
      - The outline is set from a trial placement after scan and the tree.
      - The utilization script on the routed design at RTL freeze.
-     - open
+     - closed on the routed design: ``runs/signoff_full.rst``
    * - DR-12
      - medium
      - Metal1 and Metal5 both run east-west, so Metal5 straps join only the rails
@@ -134,7 +135,7 @@ covers it has landed and passed. The status column names that run.
      - The rails join TopMetal1 straps through via stacks, and Metal5 is used only
        over the SRAM strips.
      - The flow's check for unconnected supplies; the sign-off grid and drop checks.
-     - open
+     - closed: flow checks, sign-off grid and ir
    * - DR-13
      - medium
      - A clamp compare after the adder, its gate, the enable fan-out and the select
@@ -143,4 +144,4 @@ covers it has landed and passed. The status column names that run.
        reserve is 2.2 ns.
      - Routed slack of both recurrences at the slow corner in the run records; the
        timing of the loop clamp change.
-     - open
+     - base closed: routed slack in ``runs/route_first_layouts.rst``; loop clamp change open

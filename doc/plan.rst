@@ -285,26 +285,32 @@ Outline
 ^^^^^^^
 
 The outline is sized from the synthesized netlist with
-``flow/size_outline.py``, which prints its arithmetic for every run. For the
-first full netlist it gave:
+``flow/size_outline.py``, which prints its arithmetic for every run. The first
+layout used an allowance of 15% for the clock trees and repair. The routed
+design needed 10.8%, so its utilization came to 46.5%, and the allowance is now
+11% (``runs/signoff_full.rst``). With it the netlist gives:
 
 ================================================ ==================
 Quantity                                         Value
 ================================================ ==================
 standard cells after synthesis                   60,139 (872,906 um2)
 flops that become scan flops                     7,309 (+106,092 um2)
-allowance for the clock trees and repair         15%
-standard-cell area to plan for                   1,125,847 um2
+allowance for the clock trees and repair         11%
+standard-cell area to plan for                   1,086,687 um2
 six SRAM macros                                  452,103 um2
-core area at 48% utilization                     3,287,397 um2
-core                                             2,230.08 x 1,481.76 um
-die (3:2)                                        2,245.32 x 1,496.88 um
+core area at 48% utilization                     3,205,814 um2
+core                                             2,201.76 x 1,462.86 um
+die (3:2)                                        2,216.97 x 1,477.98 um
 ================================================ ==================
+
+The routed design holds 1,090,926 um2 of standard cells without fill and
+decap, so its utilization is (1,090,926 + 452,103) / 3,220,867 = 47.9%, the
+core being 3,220,867 um2 once it is rounded to whole rows and sites.
 
 Utilization is the placed standard-cell area without fill and decap, plus the
 macro area, over the core area, measured on the routed design
 (``scripts/check_utilization.py``). The macro-free west column is about
-1,016 um wide, wider than the 700 to 800 um first planned, because the design
+990 um wide, wider than the 700 to 800 um first planned, because the design
 synthesizes to about 60,000 cells rather than the 43,000 estimated.
 
 Power grid

@@ -12,6 +12,7 @@ estimate_parasitics -placement
 # and test_mode, held by case analysis, already have theirs from placement.
 buffer_ports -inputs -outputs
 detailed_placement
+source $::env(FLOW_DIR)/sram_ties.tcl
 
 # The SRAM clock pins stay on the register trees, which balance them with the flops.
 source $::env(FLOW_DIR)/clock_bands.tcl

@@ -14,7 +14,10 @@ global_connect
 check_placement -verbose
 
 # Checks of the routed layout
-set violations [drt::check_drc -output_file $out/drc.rpt]
+drt::check_drc -output_file $out/drc.rpt
+set drc_report [open $out/drc.rpt]
+set violations [regexp -all {violation type} [read $drc_report]]
+close $drc_report
 set antennas [check_antennas -report_file $out/antenna.rpt]
 set wiring [check_wiring]
 puts "routed layout: router DRC violations $violations, antenna violations $antennas, wiring faults $wiring"

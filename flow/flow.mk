@@ -101,7 +101,7 @@ $(PLACE_DIR)/atrium_pm_placed.png: $(PLACE_DIR)/place.def flow/picture.tcl
 	@$(unchanged) || { PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1 && $(stamp) || $(failed); }
 
 # Clock trees, then repair behind them
-$(CTS_DIR)/trees.odb: $(PLACE_DIR)/place.odb $(SCENES_COMMON) flow/cts.tcl flow/clock_bands.tcl
+$(CTS_DIR)/trees.odb: $(PLACE_DIR)/place.odb $(SCENES_COMMON) flow/cts.tcl flow/sram_ties.tcl flow/clock_bands.tcl
 	@mkdir -p $(@D)
 	@$(unchanged) || { STAGE_DIR=$(@D) PLACE_DB=$< $(SCENES_ENV) $(LAYOUT) flow/cts.tcl > $(@D)/trees.log 2>&1 && $(stamp) || $(failed); }
 

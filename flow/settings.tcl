@@ -4,7 +4,7 @@
 set utilization_target 0.48
 set outline_aspect 1.5
 set core_margin 7.56
-set growth_allowance 1.15
+set growth_allowance 1.11
 set strip_gap 10.0
 set macro_halo 30.0
 set pin_edge_depth 30.0

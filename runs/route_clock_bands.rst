@@ -51,11 +51,12 @@ same, fanout held at six while evening out  0             0.156         at most 
 Skew here is the spread of the midpoints of early and late arrival at the
 registers of ``core_clk`` at the slow corner, on placement estimates unless
 the row says otherwise. These rows come from trial runs on the placed database
-before the port buffers were added. In the flow run that fed the sign-off the
-port buffers are placed first, and the tree builder then made more and smaller
-leaves (1,587 leaves, 352 of them with six sinks): 0.318 ns of spread before
-the final pass and 0.218 ns after it at the slow corner, 0.150 ns at the fast
-corner, with the SRAM clock pins between -0.016 and +0.054 ns of the mean
-arrival of the registers. Six rounds of that pass in place of two took the
-tree's own skew figure from 258 to 192 ps in a trial, which the flow does not
-use yet.
+of the first outline, before the port buffers were added. In the flow run on
+the final outline (11% allowance, port buffers and SRAM ties placed first) the
+tree builder made more and smaller leaves (1,594 leaves, 324 of them with six
+sinks). After the final pass the spread was 0.196 ns at the slow corner and
+0.112 ns at the fast one, with the SRAM clock pins between -0.069 and +0.028 ns
+of the mean arrival of the registers (``make check-clocks
+CLOCK_DB=build/cts/cts.odb CLOCK_SPEF=``). Six rounds of that pass in place of
+two took the tree's own skew figure from 258 to 192 ps in a trial on the first
+outline, which the flow does not use yet.

@@ -56,6 +56,6 @@ loop recurrence of the fourth layout is 2.609 ns (axis 2 integrator), and the
 arctangent rings keep 0.250 to 0.324 ns.
 
 The register arrivals of ``core_clk`` spread by 0.321 ns at the slow corner on
-the routed design, against 0.218 ns after the tree stage. The repairs on
+the fourth routed layout, against 0.218 ns after its tree stage. The repairs on
 global routes and on extracted wires move clock pins of late registers, and
 the sign-off's ``clocks`` check passed on the second layout with that spread.

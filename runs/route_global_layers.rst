@@ -34,10 +34,12 @@ overflow to 6 tracks but undid part of the repair, so it is not used. Detailed
 routing of that database took 2 min 14 s on 8 threads and ended with no
 violation, so the small shares cost no routing time here.
 
-The residual overflow is not zero. In the flow run that fed the sign-off (see
-the record of the first routed runs) the global route ended with 8 tracks over
-on 8 edges before repair and 39 tracks on 35 edges after it, one or two
-tracks each, all at the strips' west ends, in the slot between the macros and
-in the register file's area, and every one within the physical tracks. We
-judged that close enough to start detailed routing, which then found no
-violation. It is listed as open in the sign-off's pending list.
+The residual overflow is not zero. On the first outline the flow run that fed
+the first whole sign-off ended its global route with 8 tracks over on 8 edges
+before repair and 39 tracks on 35 edges after it. On the final outline, whose
+core is 2.5% smaller, the figures are 22 tracks on 22 edges and 48 tracks on
+31 edges. They are one or two tracks each, all within the physical tracks: 18
+edges in the 8 um between the strips and the east die edge, 10 at the strips'
+west ends and 3 in the slot between the two macros of a strip. We judged that
+close enough to start detailed routing, which found no violation in either
+run. The overflow is listed as open in the sign-off's pending list.

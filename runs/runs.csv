@@ -5,3 +5,7 @@ detailed route 1; no routed repair; flow extraction,0.187,0.000,0.057,6,0,108098
 detailed route 2; port buffers and routed repair; sign-off timing,-0.106,-0.106,0.096,37,0,1083966
 detailed route 3; repair margins; sign-off timing,0.020,0.000,0.106,39,0,
 detailed route 4; scan_en repaired; sign-off timing,0.021,0.000,0.101,39,0,1084933
+whole sign-off 1; 15% outline; layout of detailed route 4,0.021,0.000,0.101,39,0,1084933
+detailed route 5; 11% outline; flow extraction,0.230,0.000,0.095,37,0,1087330
+detailed route 6; SRAM ties of their own; sign-off timing,0.085,0.000,0.095,48,0,1090926
+whole sign-off 2; 11% outline; layout of detailed route 6,0.085,0.000,0.095,48,0,1090926
