@@ -113,7 +113,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/trees.odb $(SCENES_COMMON) flow/cts_repair.tcl
 $(ROUTE_DIR)/groute.odb: $(CTS_DIR)/cts.odb $(SCENES_COMMON) flow/groute.tcl
 	@mkdir -p $(@D)
 	@$(unchanged) || { STAGE_DIR=$(@D) CTS_DB=$< $(SCENES_ENV) $(LAYOUT) flow/groute.tcl > $(@D)/groute.log 2>&1 && $(stamp) || $(failed); }
-	@grep -E "^(global route|after repair)|GRT-9010|GRT-0018" $(@D)/groute.log
+	@grep -E "^(global route|after repair)" $(@D)/groute.log
 $(ROUTE_DIR)/groute.guide: $(ROUTE_DIR)/groute.odb
 
 # Detailed routing runs on ROUTE_THREADS, which may exceed FLOW_THREADS when nothing else runs.
