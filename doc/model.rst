@@ -20,7 +20,7 @@ Structure
 File                             Content
 ================================ ==========================================================================
 ``model/datapath.py``            ``Channel``, ``Axis`` and ``Core``, the commands and the configuration
-``model/signals.py``             stage motion and the ADC words of the four channels
+``model/signals.py``             stage motion, cyclic error, phase jumps and the ADC words of the four channels
 ``model/measure.py``             stream decoding and position errors against the optical phase
 ``model/gen_cases.py``           writes the test cases into ``tests/cases/``
 ``model/studies.py``             the studies of this page, ``python3 model/studies.py NAME``
@@ -35,7 +35,7 @@ the core reset, modulo 4.
 
 A block of 10^6 cycles of one channel pair and one axis runs in about 17 s on
 one core of the project machine (``python3 model/studies.py dr1`` prints the
-time). ``python3 model/gen_cases.py`` writes all seven test cases in under 4 s.
+time). ``python3 model/gen_cases.py`` writes all eight test cases in about 4 s.
 
 Using the model
 ---------------
@@ -47,7 +47,9 @@ and returns the beats that the streams sent. After a run the registers can be
 read directly (``core.channels[c].integ``, ``core.axes[k].status()``,
 ``core.axes[k].output_word()`` and ``core.axes[k].capture_entry(i)``).
 ``Core.reset()`` is a core reset. Each axis has its own correction table,
-``core.axes[k].table``, of 256 signed 16-bit entries.
+``core.axes[k].table``, of 256 signed 16-bit entries, which a test fills before
+the run. Software writes the table only while correction is off, so the model
+holds it fixed.
 
 A command is a ``Command`` with its landing cycle, the core cycle in which all
 the bits of one ``COMMAND`` write act (:doc:`interface`, section "COMMAND"). An
@@ -57,8 +59,10 @@ landing cycle L the model gives the following timing.
 =========== ===================================================================================
 Command     Effect
 =========== ===================================================================================
-APPLY       channels and axes use the new words from cycle L + 1
-PRESET      ``preset`` holds the value and ``preset_load`` is 1 in L + 1, both copies hold the value and INVALID is 0 from L + 2
+APPLY       channels and axes use the new words from cycle L + 1. With CORR_EN 1 the table is read from L + 1 on,
+            CORR_STOPPED reads 0 from L + 2, and the first entry reaches the filter input in L + 3
+PRESET      ``preset`` holds the value and ``preset_load`` is 1 in L + 1, both copies hold the value from L + 2,
+            and INVALID is 1 from L + 2 to L + 512 and 0 from L + 513 unless another preset lands
 INJECT      the compare mask is set in L + 1 only, so MISMATCH reads 1 from L + 2
 CLEAR       MISMATCH reads 0 from L + 1, unless the copies differ in L
 FREEZE      no capture write from L + 1 on, so a beat sent in L is still written
@@ -67,11 +71,11 @@ RUN         capture writes again from L + 1 on, unless FREEZE is in the same wri
 
 Three details are not fixed by the plan, and the model takes them as follows.
 The arctangent ring is held as two angles in flight, since the plan defines only
-when ``res`` loads. The correction SRAM's read data holds the last entry read,
-and is 0 after a reset, so ``corr`` is taken from the last read even in a frame
-in which CORR_EN has just turned on. Capture entries that were never written
-read 0. None of these touch the test cases, which run with correction off and
-read no capture entry.
+when ``res`` loads. The correction SRAM's read data is 0 after a reset and then
+holds the last entry read. ``ce`` keeps it out of the filter until a read has
+been made, so that start value never reaches a beat. Capture entries that were
+never written read 0. None of these touch the test cases, which read no capture
+entry.
 
 Signal generator
 ----------------
@@ -85,6 +89,18 @@ starts at its own seeded optical phase. The amplitude is 75% of full scale
 sum is rounded and clipped to 12 bits. A motion is a chain of segments of
 constant acceleration, given in core cycles.
 
+A cyclic error of the optics is added as a phase error
+``A * sin(2 * pi * phi + theta)`` of each measurement channel, where ``phi`` is the
+relative phase of the axis in fringes and ``theta`` is chosen per axis. The
+error is not part of the true position. ``Signal.correction_table`` gives the
+table that cancels it. The table is indexed by the accumulator's fringe phase,
+which carries the error, so entry ``j`` holds minus the error at the true phase
+whose measured phase is the entry's centre, ``(j + 0.5) / 256``, rounded to
+position LSBs. Taking the error at the centre itself would leave, at rest, the
+error's slope times the error, up to ``pi * A^2`` (74 LSB at 3 nm). A phase jump
+moves a measurement channel's optical phase by a given number of fringes from
+one sample on.
+
 Position errors are taken against the optical phase difference. A regular beat
 in cycle n carries ``pos_out`` of cycle n - 1, which stands for the ADC sample of
 cycle n - 52.5 (:doc:`plan`, section "Data age"). The position starts from zero
@@ -96,12 +112,28 @@ Test cases
 ----------
 
 ``python3 model/gen_cases.py`` writes three files per case into ``tests/cases/``,
-in the formats that the testbench reads. The stimulus file has one line per
-cycle from cycle 0, the beats file one line per beat from the beat in cycle 2,
-and the info file the cycle and beat counts, each channel's ``INTEGRATOR`` and
-``PHASE`` in the first cycle after the case, and the case's APPLY commands with
-their landing cycles, ``FREQ`` and ``LOOP``. Every case except ``freq_apply``
-runs in the reset configuration (no APPLY, no preset, correction off).
+in the formats that the testbench reads, and a fourth for a case with
+correction. Every file starts with one comment line that names the generator.
+
+=================== ===================================================================================
+File                Lines
+=================== ===================================================================================
+``NAME.stim.hex``   one per cycle from cycle 0: the strobe in bit 48 and the ADC word of channel ``c`` in
+                    bits ``12c+11:12c``
+``NAME.beats.hex``  one per beat from the beat in cycle 2: axis ``k`` in bits ``68k+67:68k``, ``tuser``
+                    above ``tdata``
+``NAME.info.hex``   64-bit words: the cycle count (upper half) and beat count, every channel's
+                    ``INTEGRATOR`` and then every channel's ``PHASE`` in the first cycle after the case, the
+                    number of APPLY commands, and two words for each APPLY: its landing cycle (upper
+                    half) and ``FREQ``, then ``AXIS_CTRL`` (upper half) and ``LOOP``
+``NAME.table.hex``  the correction tables, entries 0 to 255 of axis 0, then of axis 1 and axis 2, one
+                    16-bit word each
+=================== ===================================================================================
+
+Each APPLY carries one ``FREQ``, one ``LOOP`` and one ``AXIS_CTRL`` word, which the
+testbench writes to every channel or axis. The generator refuses an APPLY whose
+words differ between channels or axes. Every case except ``freq_apply`` and
+``cyclic`` runs in the reset configuration (no APPLY, no preset, correction off).
 
 Every case ends with a quiet tail of 64 cycles, in which the ADC words are 0 and
 the strobe is low. Ten such cycles drain every loop, so that e and the
@@ -112,8 +144,12 @@ case. The generator checks at the end of the tail that no sample is left in
 any loop. It also checks that every tracked axis stays within 0.02 fringe
 (1,311 LSB) of the optical position from cycle 2,000 until the tail (in
 ``freq_apply`` until its second APPLY), and for ``full_scale`` that the swept
-integrator ends at full scale. A case that fails is not written and the script
-exits with 1. Seeds are fixed, so the files are the same on every run.
+integrator ends at full scale. In ``cyclic`` the limit is 500 LSB (1.2 nm), well
+below the 1,242 LSB of its cyclic error, so that the case fails without working
+correction. In ``speed_pos`` and ``speed_neg`` the generator counts the strobe
+beats whose event falls while every axis holds its final speed, for each value
+of ``d``, and needs at least one of each. A case that fails is not written and the
+script exits with 1. Seeds are fixed, so the files are the same on every run.
 
 ============== ======= ==================================================================================
 Case           Cycles  Content
@@ -131,11 +167,39 @@ Case           Cycles  Content
                        20.7 MHz in one cycle at cycle 5,000, and the axes ramp to -1.0, +0.5 and +2.2 m/s.
                        An APPLY in cycle 7,000 sets KP_SHIFT 15 and KI_SHIFT 10, which drive every
                        proportional term and integrator into both of their limits
+``cyclic``     6,564   every measurement channel carries a cyclic error of 3 nm, theta 0.4, 2.1 and 4.0 rad,
+                       and the tables hold its correction. The ADC words are 0 until cycle 600, and an
+                       APPLY in cycle 64 sets CORR_EN on every axis, with ``FREQ`` and ``LOOP`` at their reset
+                       values. The axes ramp to +2.2, -0.5 and +0.2 m/s
 ============== ======= ==================================================================================
 
 Every case has strobe events at random times. The largest
 position error of a tracked axis is 503 LSB (1.2 nm) in ``workload``, during its
-hardest ramp, and 21 LSB in ``speed_zero`` (``python3 model/gen_cases.py``).
+hardest ramp, and 21 LSB in ``speed_zero`` (``python3 model/gen_cases.py``). At
+full speed ``speed_pos`` has 4, 7, 2 and 3 strobe beats for ``d`` = 0 to 3, and
+``speed_neg`` 8, 4, 4 and 3.
+
+The testbench writes the three tables of ``cyclic`` over AHB-Lite while the core
+is held in reset, where CORR_STOPPED is 1, and lands the APPLY in cycle 64 as in
+``freq_apply``. Note that this APPLY keeps ``FREQ`` at its reset value, so its
+landing does not show in ``PHASE``. It shows in the position instead, which
+leaves 0 when entry 0 of the table reaches the filter, three cycles after the
+landing. Against the true position without the cyclic error, ``cyclic`` tracks
+as follows (``python3 model/studies.py cyclic``).
+
+=========================== ==================== ==================== ====================
+Peak / rms error (LSB)      Axis 0, +2.2 m/s     Axis 1, -0.5 m/s     Axis 2, +0.2 m/s
+=========================== ==================== ==================== ====================
+correction off, from 2,000  306.8 / 172.9        734.5 / 202.3        1,135.2 / 620.3
+correction on, from 2,000   287.4 / 170.7        289.8 / 56.7         316.7 / 103.8
+correction off, from 4,500  20.5 / 10.3          254.2 / 174.4        897.2 / 613.3
+correction on, from 4,500   22.6 / 13.0          13.2 / 4.4           131.4 / 93.9
+=========================== ==================== ==================== ====================
+
+The peaks from cycle 2,000 fall in the ramps, where the error without any cyclic
+error is of the same size. Axis 0 needs no correction at full speed, because the
+filters remove a cyclic error at 13.9 MHz. Axis 2 keeps a bias at 0.2 m/s, which
+is explained under "Cyclic error correction" below.
 
 How ``full_scale`` works
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,9 +330,23 @@ constant -2.2 m/s                           1,064   -109.7 LSB   575.5 LSB (1.39
 +97,778 m/s2 from -2.2 m/s (test case ramp) 98      -4,836 LSB   5,180 LSB (12.5 nm)
 =========================================== ======= ============ =====================
 
-At constant speed the mean error differs by less than 4 LSB between the four
-values of ``d`` at +2.2 m/s, so the age of 50.5 + d cycles matches the pipe. A
-wrong age of one cycle would show as 6,833 LSB at that speed. Under acceleration
+The strobe beats fall on every value of ``d``, and each is extrapolated by its
+own age. At ±2.2 m/s the same run gives, for each value:
+
+==== ================================= =================================
+d    +2.2 m/s: events, mean, peak      -2.2 m/s: events, mean, peak
+==== ================================= =================================
+0    253, 3.5 LSB, 51.4 LSB            253, -125.8 LSB, 541.4 LSB
+1    270, 6.9 LSB, 46.0 LSB            270, -105.6 LSB, 550.2 LSB
+2    272, 7.1 LSB, 49.1 LSB            272, -81.3 LSB, 566.0 LSB
+3    269, 4.1 LSB, 47.3 LSB            269, -127.5 LSB, 575.5 LSB
+==== ================================= =================================
+
+At +2.2 m/s the means differ by less than 4 LSB between the four values of
+``d``, so the age of 50.5 + d cycles matches the pipe. A wrong age of one cycle
+would show as 6,833 LSB at that speed. At -2.2 m/s the means of the four values
+lie between -81 and -128 LSB (0.20 to 0.31 nm) and follow the position bias at
+that speed (see "Remaining error"), not the age. Under acceleration
 the extrapolation uses a velocity that lags, because the integrator follows a
 frequency ramp about 2^(KP_SHIFT - KI_SHIFT) = 64 cycles late. At 100 m/s2 the
 mean error stays below 0.1 nm.
@@ -299,6 +377,117 @@ the split frequency moves just as a speed does. At +1.5 m/s the mean moves by
 +5.4 LSB at 20.1 MHz and by +7.5 LSB at 19.9 MHz, in the same direction for both
 signs of the offset, which an alignment error would not do.
 
+Cyclic error correction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The measurement channel carries a cyclic error of 3 nm (1,242 LSB) once per
+fringe, theta 1.0 rad, and the table holds its correction. Each speed is
+reached by a ramp of 4,000 cycles and held to cycle 40,000, and the errors of
+regular beats are taken from cycle 12,000 on. A stage at rest sees only one
+phase of the error, so the rest row gathers eight runs at positions spread over
+one fringe. The last column shows the arithmetic that the correction replaced,
+with the table read at the fringe phase of ``pos_raw`` and its entry added after
+the output filter. It is formed from the beats of the run without correction,
+whose ``pos_out`` equals ``pos_raw`` (``python3 model/studies.py cyclic``).
+
+========= ============== ================ =============== ===================
+Speed     No cyclic      Correction off   Correction on   Entry added after
+          error                                           the filter
+========= ============== ================ =============== ===================
+0         15.7 / 5.0     1,241.7 / 877.5  20.7 / 7.4      32.7 / 12.3
++0.2 m/s  31.2 / 20.6    895.9 / 612.9    131.2 / 89.1    413.4 / 278.9
++0.5 m/s  33.5 / 22.6    275.5 / 174.7    41.0 / 25.8     1,168.1 / 815.0
++1.0 m/s  33.7 / 23.8    66.9 / 32.7      45.8 / 31.6     1,283.8 / 887.7
++2.2 m/s  17.4 / 5.1     18.3 / 5.8       21.3 / 8.3      1,254.1 / 878.6
+-0.2 m/s  23.7 / 13.9    889.0 / 611.0    129.6 / 83.2    408.2 / 280.1
+-0.5 m/s  10.8 / 3.3     257.2 / 173.9    20.1 / 5.7      1,193.1 / 815.6
+-1.0 m/s  28.1 / 18.3    62.4 / 29.6      24.5 / 10.4     1,284.2 / 887.8
+-2.2 m/s  147.6 / 115.5  463.5 / 256.0    451.5 / 248.2   1,662.2 / 914.4
+========= ============== ================ =============== ===================
+
+All figures are peak / rms in LSB. From 0.5 m/s on the filters remove most of
+the cyclic error by themselves, because it lies at the Doppler frequency
+(13.9 MHz at 2.2 m/s). An entry added after the filter then brings the whole
+error back with the opposite sign, about 3 nm at 1 m/s and above. With the
+entry added ahead of the filter, the filter removes the entry too, and the
+peak error stays within 13 LSB of the peak without a cyclic error at every
+speed but ±0.2 and -2.2 m/s.
+
+At ±0.2 m/s the cyclic error lies at 1.26 MHz, near the loop's crossover, where
+the oscillator follows part of it with a phase lag. The accumulator then
+carries that part, the table is read at a phase that is off by it, and the
+product of the two leaves a constant term. The mean error with correction on
+is 65 LSB above the mean without a cyclic error at +0.2 m/s and 66 LSB below it
+at -0.2 m/s (0.16 nm). It grows with the square of the amplitude: +15.9, +65.5
+and +257.5 LSB for 1.5, 3 and 6 nm at +0.2 m/s.
+
+At -2.2 m/s the cyclic error adds 222 LSB rms with correction on, and the total
+is about the same without it (248 against 256 LSB rms). The added error is
+strongest at 1.705 MHz, the difference between the cyclic error at 13.9 MHz and
+the mixer image at 12.2 MHz. At that speed the sum of four passes both in part,
+and the table cannot reach their product.
+
+Preset
+~~~~~~
+
+Each preset sets INVALID, which clears 512 cycles later. We first drove one
+axis with channel records whose relative phase advances by a fixed word, with
+no residual, and preset it by 2^39 either way, once to and once from the ends
+of the range. ``pos_out`` then came within 4 LSB of its settled path, and stayed
+there, at most 288 cycles after ``preset_load`` (the settled path is the same run
+without the second preset, moved by the jump). The slowest cases were at rest,
+and at 0.104 fringe per cycle either way the jumps took 276 to 284 cycles
+(``python3 model/studies.py preset``).
+
+With the ADC signals, a preset from near 0 to -481,036,337,152 LSB (-2^39 +
+2^36) landing in cycle 8,000 gives the following, at rest and at +2.2 m/s.
+
+=============================================== ============ ============
+Quantity                                        At rest      +2.2 m/s
+=============================================== ============ ============
+beats with ``tuser[1]`` = 1 after the landing   128          128
+first beat with ``tuser[1]`` = 0                cycle 8,514  cycle 8,514
+its error against the settled path              0 LSB        0 LSB
+largest error from there to cycle 12,000        0 LSB        0 LSB
+last beat more than 4 LSB off                   cycle 8,274  cycle 8,274
+=============================================== ============ ============
+
+A preset landing in cycle 2,000 clears INVALID in cycle 2,513. Two more landing
+in cycles 5,000 and 5,200 set it in cycle 5,002 and clear it in cycle 5,713,
+512 cycles after the second one's ``preset_load``.
+
+Phase jumps
+~~~~~~~~~~~
+
+The measurement channel's optical phase jumps by J fringes at sample 12,000,
+after the axis has reached its speed. For each run the study prints the largest
+per-cycle step of ``rel + (rm - rr)`` from cycle 8,000 on, and the innovation over
+24 frames, that is the change of ``pos_out`` over the window less the velocity at
+its start times its length, for the windows that begin before the jump
+(``python3 model/studies.py jump``). All figures are in fringes.
+
+========= ======================= ======================= =======================
+J         -2.2 m/s: step, window  0: step, window         +2.2 m/s: step, window
+========= ======================= ======================= =======================
+none      0.1099, +0.0132         0.0007, +0.0008         0.1055, +0.0013
++0.20     0.1249, +0.2014         0.0306, +0.1959         0.1327, +0.1956
++0.25     0.1276, +0.2473         0.0359, +0.2428         0.1399, +0.2428
++0.30     0.1348, +0.2912         0.0419, +0.2885         0.1468, +0.2873
++0.40     0.1530, +0.3778         0.0668, +0.3753         0.1935, +0.3710
++0.60     0.1934, -0.3888         0.0876, -0.3714         0.1425, -0.3734
+-0.30     0.1484, -0.2925         0.0424, -0.2869         0.1296, -0.2873
+========= ======================= ======================= =======================
+
+Without a jump the window figure is the largest innovation of any window.
+
+The per-cycle step never reaches a quarter fringe, and at ±2.2 m/s steady
+motion alone gives 0.11 fringe of it, so a test of one step cannot tell a jump
+from motion. The window measures jumps of 0.2 to 0.4 fringe to within 7%. A
+jump of 0.6 fringe reads as -0.37 to -0.39, because the loop takes the shorter
+way round to the new phase and the position slips by one fringe. Windows that
+begin just after a jump can show an innovation of the opposite sign and about
+the same size, because the velocity there is disturbed by the jump.
+
 Remaining error
 ---------------
 
@@ -313,6 +502,13 @@ twice the carrier, which the output filter cancels to first order only. The
 product of that ripple and the image leaves a small DC term in the
 arctangent's I and Q that has no counterpart in the accumulator. The correction
 table cannot remove it, because it depends on speed and not on fringe phase.
+
+A cyclic error of the optics leaves two terms that correction does not remove
+(see "Cyclic error correction"). Near the loop's crossover, at about ±0.2 m/s,
+the table is read at a phase that carries part of the error, which leaves a
+bias of 0.16 nm at 3 nm amplitude, growing with the square of the amplitude. At
+-2.2 m/s the cyclic error and the mixer image mix to a ripple at their
+difference frequency, 0.54 nm rms at 3 nm amplitude.
 
 The velocity is taken from the integrators without a filter, so the image
 ripple reaches it too. At -2.2 m/s its peak error is 2,292 LSB (2.88 mm/s), and
