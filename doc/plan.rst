@@ -109,7 +109,7 @@ cycle ``t + 8`` to ``t + 11``. ``res`` holds its value in between.
 The channel passes ``phase``, ``integ`` and ``res`` to the axes.
 
 Axis ``k`` (``pm_axis``, measurement channel ``m = k + 1``, reference channel 0)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Band entry. The reference's values and the axis's own values pass one register
 stage each, so that both sides stay aligned::
@@ -127,41 +127,88 @@ Unwrap and duplicate position (``pm_unwrap``)::
 
 The relative phase is truncated before the difference is taken, so the steps sum
 exactly and the accumulator never drifts from the phase. ``preset_load`` is 1 in
-the cycle after a PRESET command has loaded ``preset``. Copy B's compare input is
-``acc_b ^ mask``, where ``mask`` is ``1 << INJECT.BIT`` in the one cycle after an
-INJECT command lands and 0 otherwise. ``mismatch <= mismatch | (acc_a != (acc_b ^
-mask))`` with CLEAR acting as described in :doc:`interface`. ``invalid`` is set
-asynchronously by the core reset and cleared in the cycle in which
-``preset_load`` loads the copies.
+the cycle after a PRESET command has loaded ``preset``. ``inject_bit`` (6 bits)
+loads ``INJECT.BIT`` in the landing cycle of an INJECT command and holds it
+otherwise. Copy B's compare input is ``acc_b ^ mask``, where ``mask`` is
+``1 << inject_bit`` in the one cycle after an INJECT command lands and 0
+otherwise. ``mismatch <= mismatch | (acc_a != (acc_b ^ mask))`` with CLEAR acting
+as described in :doc:`interface`.
 
-Output filter. The accumulator passes the same response as the arctangent's I
-and Q path (the sum of four followed by the four one-pole stages), so the
-ripple of the loop phase cancels between the two terms of the output::
+Position validity. Every preset marks the position invalid until the output
+filter has settled on the new value::
 
-    a1 <= acc_a    a2 <= a1    a3 <= a2
-    s4 <= acc_a + a1 + a2 + a3                              42 bits
+    settle  <= preset_load ? 511 : (settle != 0 ? settle - 1 : 0)    9 bits
+    invalid <= preset_load ? 1 : (settle = 1 ? 0 : invalid)          set asynchronously by the core reset
+
+With ``preset_load`` in cycle L, ``invalid`` is 1 from L + 1 to L + 511 and 0
+from L + 512 on. A preset in that time starts the count again, and after a core
+reset ``invalid`` stays 1 until 512 cycles after a preset. The filter works in
+floor arithmetic and settles into a dead band of 4 LSB, not onto the exact
+value. In the model ``pos_out`` stays within 4 LSB of its settled path from at
+most 288 cycles after ``preset_load``, for jumps of 2^39 either way at rest and
+at 0.104 fringe per cycle either way (:doc:`model`, section "Preset"), so 512
+cycles leave a wide margin.
+
+Nonlinearity correction (``pm_nonlin_corr``). While the applied CORR_EN is 1,
+port B of the axis's correction table is read in every cycle at address
+``acc_a[15:8]``, the fringe phase of copy A. ``table_dout`` is the read data of
+the read clocked at the edge that began the current cycle::
+
+    ce           <= corr_en
+    corr         <= ce ? table_dout : 0                  16 bits
+    corr_stopped <= !corr_en                             reset value 1
+
+So ``corr`` in cycle n + 2 holds the entry at ``acc_a(n)[15:8]`` when ``corr_en``
+was 1 in cycle n, and 0 otherwise. ``ce`` keeps the macro's output out of the
+filter while port B is idle, because that output holds the last read and is
+undefined after power-on. An entry is the correction to add, in position LSBs
+(2^-16 fringe), signed. The table is indexed by the fringe phase of the
+accumulator, that is the unfiltered position without the residual. A preset
+moves that phase against the optical phase, so the table must be measured after
+the preset that homes the axis.
+
+Output filter. The corrected accumulator passes the same response as the
+arctangent's I and Q path (the sum of four followed by the four one-pole
+stages), so the ripple of the loop phase cancels between the two terms of the
+output::
+
+    a1 <= acc_a    a2 <= a1
+    u = a2 + sign-extend(corr)                              40 bits, not a register
+    u1 <= u    u2 <= u1    u3 <= u2
+    s4 <= u + u1 + u2 + u3                                  42 bits
     z1 <= z1 + (((s4 << 1) - z1) >>> 3)                     43 bits, 3 fractional bits
     z2 <= z2 + ((z1 - z2) >>> 3)
     z3 <= z3 + ((z2 - z3) >>> 3)
     z4 <= z4 + ((z3 - z4) >>> 3)
 
-``s4`` covers the same samples as ``isum`` of the channels, one cycle later in the
-pipe, so ``z4`` and ``yi4`` of the same cycle belong together.
+``corr`` of cycle n + 2 meets ``a2 = acc_a(n)``, so every sample gets the entry
+of its own fringe phase. Because the correction enters ahead of the filter, the
+filter removes it at speed together with the cyclic error that it cancels.
+``s4`` covers the same samples as ``isum`` of the channels, three cycles later in
+the pipe, so ``z4`` of cycle t + 2 and ``yi4`` of cycle t belong together.
 
 Residual add, sampled every fourth cycle::
 
-    when cnt = 0:  zs0 <= z4 >>> 3, zs1 <= zs0, zs2 <= zs1    40 bits
-    when cnt = 1:  pos_raw <= zs2 + sign-extend(rm - rr modulo 2^16)
+    when cnt = 2:  zs0 <= z4 >>> 3, zs1 <= zs0                  40 bits
+    when cnt = 1:  pos_raw <= zs1 + sign-extend(rm - rr modulo 2^16)
                    vel_raw <= (im - ir)[31:8]                  24 bits
+    when cnt = 0:  pos_out <= pos_raw, vel_out <= vel_raw
 
-Nonlinearity correction (``pm_nonlin_corr``). The correction table of the axis
-is read at address ``pos_raw[15:8]``, the fringe phase, in every cycle with
-``cnt = 2`` while the applied CORR_EN is 1::
-
-    when cnt = 3:  corr <= table read data                     16 bits
-    when cnt = 0:  pos_out <= pos_raw + (corr_en ? corr : 0)   40 bits
-                   vel_out <= vel_raw
-    corr_stopped <= !corr_en                                   reset value 1
+Lost-fringe flag (second late change, not built). The flag is to test the
+measured phase step, which includes the residual, not the oscillator's step. An
+ADC phase jump above a quarter fringe must set it, and steady motion at 2.2 m/s
+must not. The model shows that a per-sample test cannot do this. The loop and
+the output filter spread a one-sample jump over about 24 frames, so the largest
+per-cycle step of ``rel + (rm - rr)`` is 0.194 fringe at most for jumps of up to
+0.6 fringe, while steady motion at 2.2 m/s alone gives 0.11 fringe. A window
+test does separate them. The change of the output position over 24 frames, less
+the velocity at the window's start times its length, measures jumps of 0.2 to
+0.4 fringe to within 7% and stays below 0.014 fringe in quiet tracking at
+-2.2, 0 and +2.2 m/s. A jump of 0.6 fringe reads as -0.37 to -0.39 fringe,
+because the loop takes the shorter way round, and still exceeds a quarter
+fringe (:doc:`model`, section "Phase jumps"). That window needs about 200 flops
+of history per axis, which the 300 instances of the change cannot hold, so the
+rule stays open.
 
 Strobe and data age (``pm_data_age``). ``d = (cnt - 1) mod 4`` counts the cycles
 since ``pos_out`` last changed::
@@ -189,14 +236,19 @@ Data age
 A sample taken at the ADC pin in cycle ``n`` is mixed with ``phase`` of cycle ``n``
 and reaches ``isum`` in cycle ``n + 5`` as one of four summed samples, whose centre
 lies 1.5 samples back. Each one-pole stage delays by 8 cycles at low frequency
-(its register and a group delay of 7). The filter outputs of cycle ``t`` therefore
-stand for the signal of cycle ``t - 38.5``, and the position computed from them is
-visible in ``pos_out`` from cycle ``t + 13`` to ``t + 16``. A strobe at the pin in
+(its register and a group delay of 7). The I and Q filter outputs of cycle ``t``
+therefore stand for the signal of cycle ``t - 38.5``. The accumulator passes two
+more registers (``a1`` and ``a2``) on its way to the output filter, so ``z4`` of
+cycle ``t + 2`` stands for the same cycle and is the value that the frame samples
+at ``cnt = 2``. The position computed from them is visible in ``pos_out`` from
+cycle ``t + 13`` to ``t + 16``. A strobe at the pin in
 cycle ``c - 1`` is seen as an event in cycle ``c = t + 13 + d``, so the value that it
 latches is ``50.5 + d`` cycles old. The extrapolation multiplies the velocity by
 exactly that age, in half cycles. A velocity LSB is 2^-8 of a position LSB per
-cycle, hence the shift by 9. The model measures the remaining error at constant
-speed and under acceleration, and the verification results state it.
+cycle, hence the shift by 9. Every value of ``d`` occurs, since the strobe is not
+tied to the frame, and each gets its own age. The model measures the remaining
+error at constant speed, for each ``d``, and under acceleration, and the
+verification results state it.
 
 Units
 -----
@@ -215,8 +267,8 @@ Unit                 Job
 ``pm_phase_detect``  loop error from the filtered I and Q (L5)
 ``pm_atan``          residual arctangent, a two-stage CORDIC ring
 ``pm_channel``       the units above for one ADC channel
-``pm_unwrap``        relative phase, step, copies A and B, comparator, output filter
-``pm_nonlin_corr``   table index from the fringe phase, correction add
+``pm_unwrap``        relative phase, step, copies A and B, comparator, INVALID, output filter
+``pm_nonlin_corr``   table read data, frame samples of the filter, residual add
 ``pm_data_age``      strobe latch with the age extrapolation
 ``pm_capture``       256-beat ring in the capture SRAM, freeze and read
 ``pm_stream``        the beat register
@@ -233,12 +285,12 @@ Unit                 Job
 Memories
 --------
 
-============================== ================================= ================================= =====================================
-Instance                       Macro                             Clock                             Use
-============================== ================================= ================================= =====================================
-``g_axis[k].u_axis.u_corr_ram``    RM_IHPSG13_2P_256x16_c2_bm_bist   A on ``fab_clk``, B on ``core_clk``  periodic-error table of the axis
-``g_axis[k].u_axis.u_capture_ram`` RM_IHPSG13_1P_256x64_c2_bm_bist   ``core_clk``                      last 256 beats of the axis
-============================== ================================= ================================= =====================================
+================================== =============================== =================================== ================================
+Instance                           Macro                           Clock                               Use
+================================== =============================== =================================== ================================
+``g_axis[k].u_axis.u_corr_ram``    RM_IHPSG13_2P_256x16_c2_bm_bist A on ``fab_clk``, B on ``core_clk`` periodic-error table of the axis
+``g_axis[k].u_axis.u_capture_ram`` RM_IHPSG13_1P_256x64_c2_bm_bist ``core_clk``                        last 256 beats of the axis
+================================== =============================== =================================== ================================
 
 The wrappers tie every BIST input inactive, the bit masks to ones, and
 ``A_DLY`` and ``B_DLY`` to 1. A read takes 5.1 to 5.3 ns from the clock at the
@@ -260,8 +312,15 @@ The two clocks are asynchronous. Every crossing is one of the schemes listed in
 :doc:`interface`, and each is bounded in the constraints by a maximum delay of
 one destination period, so that the held data is stable when its qualifier
 arrives. Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own domain. The far domain's reset reaches the near half of
-every handshake through a synchronizer of the near domain.
+synchronizer of its own domain. A reset of one domain alone never touches the
+crossings. Their toggles, the held data and the read-back holding register are
+reset only at power-on, when both resets are asserted together, through a
+power-on synchronizer in each domain. A fabric reset alone is not seen by the
+core at all, and the fabric sees a core reset only through a synchronous view,
+the core reset's own synchronizer on ``fab_clk`` followed by two flops. Every
+register that the far domain samples therefore changes only at its own clock
+edge, never at the assertion of the other domain's reset (:doc:`interface`,
+section "Resets").
 
 Floorplan
 ---------

@@ -56,9 +56,10 @@ module pm_axis (
   logic signed [42:0] z4;
   logic               mismatch;
   logic               invalid;
+  logic [7:0]         fringe_phase;
   logic               table_men;
-  logic [7:0]         table_addr;
   logic [15:0]        table_dout;
+  logic signed [15:0] corr;
   logic signed [39:0] pos_out;
   logic signed [23:0] vel_out;
   logic signed [39:0] ext_pos;
@@ -116,6 +117,8 @@ module pm_axis (
     .cmd_inject(cmd_inject),
     .cmd_inject_bit(cmd_inject_bit),
     .cmd_clear(cmd_clear),
+    .fringe_phase(fringe_phase),
+    .corr(corr),
     .z4(z4),
     .mismatch(mismatch),
     .invalid(invalid)
@@ -133,8 +136,8 @@ module pm_axis (
     .ir(ir),
     .corr_en(cfg_corr_en),
     .table_men(table_men),
-    .table_addr(table_addr),
     .table_dout(table_dout),
+    .corr(corr),
     .pos_out(pos_out),
     .vel_out(vel_out),
     .corr_stopped(st_corr_stopped)
@@ -153,7 +156,7 @@ module pm_axis (
     .b_men(table_men),
     .b_wen(1'b0),
     .b_ren(1'b1),
-    .b_addr(table_addr),
+    .b_addr(fringe_phase),
     .b_din(16'd0),
     .b_dout(table_dout)
   );

@@ -1,8 +1,10 @@
 // Position unwrap of one axis. We take the measurement phase against the
 // reference, truncate it to 16 fractional bits and add its change in every
-// cycle to two 40-bit accumulators, copy A and copy B, each with its own adder.
-// A comparator flags any difference between them, and copy A then passes a
-// low-pass of the same response as the channels' I and Q path.
+// cycle to two 40-bit accumulators, copy A and copy B, each with its own adder,
+// and a comparator flags any difference between them. Copy A's fringe phase
+// addresses the correction table, and the correction read for it comes back two
+// cycles later and is added at the input of a low-pass of the same response as
+// the channels' I and Q path.
 module pm_unwrap (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,6 +16,8 @@ module pm_unwrap (
   input  logic               cmd_inject,
   input  logic [5:0]         cmd_inject_bit,
   input  logic               cmd_clear,
+  output logic [7:0]         fringe_phase,
+  input  logic signed [15:0] corr,
   output logic signed [42:0] z4,
   output logic               mismatch,
   output logic               invalid
@@ -27,6 +31,8 @@ module pm_unwrap (
   logic               preset_clk;
   logic [39:0]        preset;
   logic               preset_load;
+  logic [8:0]         settle;
+  logic               inject_clk;
   logic               inject_pending;
   logic [5:0]         inject_bit;
   logic [39:0]        mask;
@@ -35,7 +41,10 @@ module pm_unwrap (
   logic signed [39:0] acc_b;
   logic signed [39:0] a1;
   logic signed [39:0] a2;
-  logic signed [39:0] a3;
+  logic signed [39:0] u;
+  logic signed [39:0] u1;
+  logic signed [39:0] u2;
+  logic signed [39:0] u3;
   logic signed [41:0] s4;
   logic signed [42:0] z1;
   logic signed [42:0] z2;
@@ -78,16 +87,30 @@ module pm_unwrap (
     end
   end
 
+  // Injected bit number, loaded on the command
+  pm_clock_gate u_inject_gate (
+    .clk(clk),
+    .enable(cmd_inject),
+    .test_enable(scan_en),
+    .gated_clk(inject_clk)
+  );
+
+  always_ff @(posedge inject_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_bit <= '0;
+    end else begin
+      inject_bit <= cmd_inject_bit;
+    end
+  end
+
   // Command pulses, one cycle after landing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       preset_load <= 1'b0;
       inject_pending <= 1'b0;
-      inject_bit <= '0;
     end else begin
       preset_load <= cmd_preset;
       inject_pending <= cmd_inject;
-      inject_bit <= cmd_inject_bit;
     end
   end
 
@@ -125,28 +148,58 @@ module pm_unwrap (
     end
   end
 
-  // The flag is set by reset and cleared only by a preset, because a reset
-  // clears both copies alike and the comparator cannot see it.
+  // The flag is set by reset, which clears both copies alike where the
+  // comparator cannot see it, and by every preset. It clears 512 cycles after
+  // the last preset, once the output filter has settled on the new position
+  // (at most 277 cycles after a full-scale jump).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (preset_load) begin
+      settle <= 9'd511;
+    end else if (settle != 9'd0) begin
+      settle <= settle - 9'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       invalid <= 1'b1;
     end else if (preset_load) begin
+      invalid <= 1'b1;
+    end else if (settle == 9'd1) begin
       invalid <= 1'b0;
     end
   end
 
-  // Sum of four
+  // Table address, straight from copy A
+  assign fringe_phase = acc_a[15:8];
+
+  // Correction at the filter input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a1 <= '0;
       a2 <= '0;
-      a3 <= '0;
-      s4 <= '0;
     end else begin
       a1 <= acc_a;
       a2 <= a1;
-      a3 <= a2;
-      s4 <= 42'(acc_a) + 42'(a1) + 42'(a2) + 42'(a3);
+    end
+  end
+
+  assign u = a2 + 40'(corr);
+
+  // Sum of four
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u1 <= '0;
+      u2 <= '0;
+      u3 <= '0;
+      s4 <= '0;
+    end else begin
+      u1 <= u;
+      u2 <= u1;
+      u3 <= u2;
+      s4 <= 42'(u) + 42'(u1) + 42'(u2) + 42'(u3);
     end
   end
 
