@@ -57,7 +57,8 @@ set_output_delay {*}$fab_edge -min 0.0 $ahb_outputs
 # here.
 
 # Resets
-# Both resets are asserted asynchronously and reach only reset synchronizers, in their own domain and in the other.
+# Both resets are asserted asynchronously and reach only reset synchronizers: each its own domain's, the core reset
+# also the fabric's view of it, and both together, through an OR gate, the power-on synchronizers of both domains.
 # We bound the wire to those pins instead of timing it against a clock, and drop hold because every release is
 # resynchronized.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]

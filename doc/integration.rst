@@ -33,9 +33,25 @@ strobe must be launched by it. ``fab_clk`` is the 50 MHz fabric clock and may
 have any phase to the core clock. In scan shift both clocks run at 25 MHz.
 
 Both resets are active low and asynchronous at the pins. Each is released
-inside the block through its own two-flop synchronizer. A master that shares
-``fab_rst_n`` must stay idle for two fabric cycles after the reset rises (see
-:doc:`interface`, section "Resets").
+inside the block through its own two-flop synchronizer.
+
+At power-on both resets must be asserted together, for at least two cycles of
+each clock. The held configuration registers and the clock-domain crossings
+are cleared only while both pins are low, and they start unknown until then.
+
+After power-on either reset can be asserted alone:
+
+* A core reset restarts tracking and the stream and returns the core to its
+  reset configuration. The register file keeps its contents, and software
+  applies its configuration again and presets each axis. Commands that land
+  during the reset are dropped.
+* A fabric reset returns the AHB-Lite slave, ``IRQ_ENABLE``, ``READ_HI`` and
+  ``irq`` to their defaults and leaves tracking, the stream, the applied
+  configuration and the held registers as they are. A master that shares
+  ``fab_rst_n`` must stay idle for two fabric cycles after the reset rises, and
+  core-side accesses and ``COMMAND`` end with ERROR for two more.
+
+The exact outcomes are given in :doc:`interface`, section "Resets".
 
 Timing budgets
 --------------

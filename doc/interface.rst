@@ -54,46 +54,131 @@ are stitched in the layout.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own domain. The core leaves reset at the second rising
-edge of ``core_clk`` after ``core_rst_n`` rises. We call the cycle that starts at
-that edge cycle 0. The ADC word presented during cycle ``n`` is sample ``s(n)``.
-The fabric logic leaves reset at the second rising edge of ``fab_clk`` after
-``fab_rst_n`` rises.
+The block has a reset pin for each domain, ``core_rst_n`` and ``fab_rst_n``, and
+a power-on reset that is asserted only while both pins are low. Each reset is
+asserted asynchronously and released through a two-flop synchronizer of the
+domain that it acts on, so the power-on reset has one synchronizer on each
+clock.
 
-A core reset clears every tracking loop, both position copies, the capture
-pointer and the stream (``pos_tvalid`` low). It sets the invalid-position flag
-of every axis, which only a preset clears, and returns the core configuration
-to the defaults of the register table. It does not change any fabric register.
+================ ======================== =====================================================================
+Reset            Asserted while           Returns to the reset values
+================ ======================== =====================================================================
+core reset       ``core_rst_n`` is low    every tracking loop, both position copies, the capture pointer and
+                                          FROZEN, the stream, and the applied configuration (the reset values
+                                          of ``FREQ``, ``LOOP`` and ``AXIS_CTRL``); it sets INVALID of every axis
+fabric reset     ``fab_rst_n`` is low     the AHB-Lite slave, ``IRQ_ENABLE``, ``READ_HI``, ``irq`` and the
+                                          fabric's synchronized copies of the status levels
+power-on reset   both pins are low        the held registers (``FREQ``, ``LOOP``, ``AXIS_CTRL``, ``PRESET_LO``,
+                                          ``PRESET_HI``, ``INJECT`` and the held ``COMMAND`` bits) and both
+                                          crossings
+================ ======================== =====================================================================
 
-A fabric reset returns the fabric registers to their defaults. It does not
-disturb tracking, the position, the stream, the capture's freeze state or the
-applied configuration. The core keeps its last applied
-configuration until software applies a new one.
+Both pins must be low together at power-on (see :doc:`integration`). A reset
+of one domain alone never changes the held registers or the state of a
+crossing.
 
-Either reset clears both halves of every handshake between the domains, so a
-reset on one side never leaves a crossing half done. While a reset is asserted,
-and until its synchronizer releases, the logic behind it accepts no transfer:
+The core leaves reset at the second rising edge of ``core_clk`` after
+``core_rst_n`` rises. We call the cycle that starts at that edge cycle 0. The
+ADC word presented during cycle ``n`` is sample ``s(n)``. The fabric logic leaves
+reset at the second rising edge of ``fab_clk`` after ``fab_rst_n`` rises. ADC
+data and the strobe are not sampled into any state while the core is in reset,
+and ``pos_tvalid`` stays low.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset changes no fabric register. The core keeps acknowledging the
+configuration crossing while it is in reset, so a held-data or ``COMMAND``
+write never waits on a core in reset. A command that lands while the core is
+in reset is dropped, and none of its bits acts, then or later. A command whose
+transfer is in flight when ``core_rst_n`` falls, or that is accepted before the
+fabric's view of the reset is asserted, lands during the reset and is dropped
+if the reset lasts at least 16 core cycles (120 ns). After a shorter reset such
+a command may land after the reset and act.
+
+After a core reset the core runs with the reset configuration, correction off,
+until software applies again. The held registers still hold what software
+last wrote, so an ``APPLY`` restores it. Every axis reports INVALID until 512
+cycles after its next preset.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A fabric reset does not disturb tracking, the position, the stream, the
+capture or the applied configuration, and the core never sees it. The held
+registers keep their values and read back what was last written, so an
+``APPLY`` after a fabric reset reloads the configuration that software last
+wrote. A transfer of the configuration crossing that started before the fabric
+reset lands normally with its held data. A write to a held register or to
+``COMMAND`` whose last data-phase edge meets the assertion of ``fab_rst_n``
+either takes full effect or none. A ``COMMAND`` write then starts its transfer
+with all its bits, or does nothing.
+
+The synchronized status levels (``IRQ_STATUS`` and the CORR_STOPPED that the
+table rule uses) restart from 0 and show the core's levels again two fabric
+cycles after the fabric logic leaves reset.
+
+A fabric reset that is asserted during a correction table access can leave the
+table contents undefined, because it changes the inputs of the table's
+fabric port while that port is being clocked. Software reloads the table after
+such a reset.
+
+Fabric's view of the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric sees the core reset only through its own view, which
+``XSTATUS.CORE_RESET`` shows and which makes every ERROR decision below. The
+view is ``core_rst_n`` through a reset synchronizer on ``fab_clk``, which asserts
+at once and stretches a pulse shorter than a fabric cycle, followed by a
+two-flop synchronizer. A decision taken at a rising edge of ``fab_clk`` therefore
+sees the view as follows.
+
+=================================== ===================================================
+Event                               Rising edges of ``fab_clk`` whose decisions see it
+=================================== ===================================================
+``core_rst_n`` falls                from the third edge after the fall
+``core_rst_n`` rises                from the fifth edge after the rise
+``fab_rst_n`` rises, core running   from the fifth edge after the rise
+=================================== ===================================================
+
+The counts hold for pins that change clear of the clock edges. Otherwise a
+synchronizer can take one edge more. A fabric reset sets the view to "core in
+reset", and the view needs two fabric cycles after the fabric logic leaves
+reset to show a running core. When ``test_mode`` is 1 the reset synchronizer is
+bypassed, and decisions from the third edge after a rise of ``core_rst_n`` see
+a running core.
+
+Accesses during and after resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * During a fabric reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, as
   AHB-Lite requires, and transfers are ignored. A transfer whose address phase
   falls on the first or second rising edge after ``fab_rst_n`` rises is also
-  ignored: a write has no effect and a read returns 0, both with OKAY and no
+  ignored. A write has no effect and a read returns 0, both with OKAY and no
   wait state. A master that shares the reset must therefore stay idle for two
   cycles.
-* The fabric keeps its own view of the core reset, ``core_rst_n`` through a
-  two-flop synchronizer on ``fab_clk`` (``XSTATUS.CORE_RESET``). While that view
-  is asserted, every access to a core-side register, a capture entry or the
-  ``COMMAND`` register ends with an ERROR response. An access issued in the first
-  fabric cycle after ``core_rst_n`` rises therefore ends with ERROR. An access
-  that is waiting for the core when the core enters reset also ends with ERROR,
-  taken from that view and never from a handshake.
-* ADC data and the strobe are not sampled into any state while the core is in
-  reset, and ``pos_tvalid`` stays low.
-
-Fabric-local registers, held data and the correction table remain accessible
-during a core reset. When ``test_mode`` is 1 the synchronizers are bypassed, and
-``XSTATUS.CORE_RESET`` follows ``core_rst_n`` at the next fabric edge.
+* While the view is asserted, every access to a core-side register, a capture
+  entry or ``COMMAND`` ends with ERROR and has no effect. With the table above,
+  such an access ends with ERROR when its address phase falls on the third or
+  fourth edge after ``fab_rst_n`` rises, or on one of the first four edges after
+  ``core_rst_n`` rises. The first access whose address phase comes after those
+  edges is served normally.
+* Fabric-local registers, held registers and the correction table (under its
+  rule) are served during a core reset and in the first cycle after it, and
+  from the third edge after ``fab_rst_n`` rises.
+* A core-side read that waits when the core enters reset ends with ERROR, or
+  with OKAY and a value that the core had formed before the reset. It never
+  returns a value formed during or after the reset.
+* A ``COMMAND`` write that waits when the core enters reset ends with ERROR, or
+  with OKAY if the previous transfer is acknowledged before the view is
+  asserted. Its command then lands in the reset and is dropped as described
+  above. A held-data write that waits when the core enters reset completes with
+  OKAY.
+* The read-back crossing carries one request at a time. A request whose access
+  ended early, with ERROR at a core reset or at a fabric reset, is still
+  answered by the core once the core runs, and nobody takes that answer. A
+  core-side read waits until the crossing is idle and only then sends its
+  request, so it always gets its own answer.
 
 Position stream
 ---------------
@@ -138,9 +223,15 @@ derives the age.
 Errors
 ~~~~~~
 
-``tuser[1]`` is set on every beat while the axis's mismatch flag or invalid flag
-is set (``AXIS_STATUS``). The invalid flag is set by a core reset, even one
-shorter than a clock cycle, and cleared only by a preset.
+``tuser[1]`` of the beat in cycle ``n`` is set when the axis's MISMATCH or INVALID
+flag (``AXIS_STATUS``) is set in cycle ``n - 1``.
+
+INVALID is set by a core reset, even one shorter than a clock cycle, and by
+every preset, because the output filter still holds positions from before the
+preset. If a preset loads the position copies at the end of cycle ``L`` (the
+cycle after its landing), INVALID is 1 in cycles ``L + 1`` to ``L + 511`` and 0
+from cycle ``L + 512`` on. A preset during those cycles starts the count again.
+After a core reset INVALID stays set until 512 cycles after the next preset.
 
 Register map
 ------------
@@ -158,8 +249,8 @@ AHB-Lite requires.
 
 Fabric-local registers answer with no wait state. Held data and ``COMMAND``
 wait while the configuration crossing is busy. Core-side registers and capture
-entries always wait for the read-back crossing. Correction table accesses take
-one wait state.
+entries always wait for the read-back crossing, which must be idle before a
+read can start. Correction table accesses take one wait state.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -180,6 +271,12 @@ Address      Name             Kind   Reset                        Fields
 ``fab_clk``. It stays high until software clears the mismatch flag with
 ``COMMAND.CLEAR`` and the cleared level has crossed back (about four fabric
 cycles).
+
+``XSTATUS.CFG_BUSY`` is 1 while a transfer of the configuration crossing is
+unacknowledged. ``XSTATUS.READ_BUSY`` is 1 while the read-back crossing holds a
+request that the core has not answered. That can outlast the access that sent
+the request, when the access ended with ERROR at a core reset or was cut off by
+a fabric reset.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -203,16 +300,16 @@ Axis registers
 
 Axis ``k`` (0 to 2) sits at ``0x0200 + 0x40*k``.
 
-====== ================= ====== ========= ===============================================================
-Offset Name              Kind   Reset     Fields
-====== ================= ====== ========= ===============================================================
-0x00   ``AXIS_CTRL``     held   0         [0] CORR_EN, cyclic nonlinearity correction on
-0x04   ``PRESET_LO``     held   0         [31:0] preset position bits 31:0
-0x08   ``PRESET_HI``     held   0         [7:0] preset position bits 39:32
-0x0C   ``INJECT``        held   0         [5:0] BIT, the bit of copy B's compare input that INJECT flips (40 to 63 flip nothing)
+====== ================= ====== =========== ===============================================================
+Offset Name              Kind   Reset       Fields
+====== ================= ====== =========== ===============================================================
+0x00   ``AXIS_CTRL``     held   0           [0] CORR_EN, cyclic nonlinearity correction on
+0x04   ``PRESET_LO``     held   0           [31:0] preset position bits 31:0
+0x08   ``PRESET_HI``     held   0           [7:0] preset position bits 39:32
+0x0C   ``INJECT``        held   0           [5:0] BIT, the bit of copy B's compare input that INJECT flips (40 to 63 flip nothing)
 0x10   ``AXIS_STATUS``   core   0x0000_000A [0] MISMATCH, [1] INVALID, [2] FROZEN, [3] CORR_STOPPED, [31:4] reserved, read 0
-0x14   ``POSITION_LO``   core   0         [31:0] low word of the axis's current output word; the upper word goes to ``READ_HI``
-====== ================= ====== ========= ===============================================================
+0x14   ``POSITION_LO``   core   0           [31:0] low word of the axis's current output word; the upper word goes to ``READ_HI``
+====== ================= ====== =========== ===============================================================
 
 The output word is ``{velocity, position}`` as in a regular beat, taken in the core
 cycle in which the request arrives.
@@ -229,8 +326,9 @@ Address                          Kind   Content
 
 Kinds: RO and RW are fabric-local. Held registers are fabric registers that the
 core copies on ``COMMAND.APPLY`` or reads on a command, and they read back what
-was written. Core registers are read through the read-back crossing. Table
-entries live in the correction SRAM.
+was written. Only the power-on reset returns them to the values in the Reset
+column. Core registers are read through the read-back crossing. Table entries
+live in the correction SRAM.
 
 COMMAND
 ~~~~~~~
@@ -242,7 +340,7 @@ crossing. All the bits of one write act in the same core cycle, the landing cycl
 Bits      Name        Action in the core
 ========= =========== ===================================================================================
 [0]       APPLY       copies every held ``FREQ``, ``LOOP`` and ``AXIS_CTRL`` into the core configuration
-[4+k]     PRESET      copies ``PRESET_HI:PRESET_LO`` into the axis's preset register, which loads both position copies one cycle later and clears INVALID
+[4+k]     PRESET      copies ``PRESET_HI:PRESET_LO`` into the axis's preset register, which loads both position copies one cycle later and sets INVALID, which clears 512 cycles later
 [8+k]     INJECT      flips bit ``INJECT.BIT`` of copy B's compare input for exactly one cycle
 [12+k]    CLEAR       clears the axis's MISMATCH flag
 [16+k]    FREEZE      stops capture writes
@@ -256,8 +354,8 @@ Configuration writes against a busy crossing
    A write to any held register or to ``COMMAND`` waits (``ahb_hreadyout`` low) while
    the previous transfer of the configuration crossing is unacknowledged, so the
    core never samples held data that is changing. A transfer takes about two core
-   and three fabric cycles. If the core enters reset while a write waits, a held-data
-   write then completes with OKAY and a ``COMMAND`` write with ERROR.
+   and three fabric cycles. The outcome of a write that waits when the core enters
+   reset, or that meets a fabric reset, is given under Resets.
 
 Injection against preset
    In one write, INJECT acts in the landing cycle and PRESET loads the copies one
@@ -269,12 +367,20 @@ Mismatch against CLEAR
    When a mismatch is seen in the same cycle in which CLEAR acts, the flag stays set.
 
 Correction table against core reads
-   The core reads the table once per beat while its applied CORR_EN is 1, and
-   reports CORR_STOPPED = 1 from the cycle after it stops. A table read or write
-   is accepted only while the held ``AXIS_CTRL.CORR_EN`` of that axis is 0 and the
-   synchronized CORR_STOPPED of that axis is 1. Otherwise it ends with ERROR and
-   the table is unchanged. Software turns correction off, applies, and waits
-   until ``AXIS_STATUS.CORR_STOPPED`` reads 1 before writing the table.
+   The core reads the table in every cycle while its applied CORR_EN is 1, and
+   reports CORR_STOPPED = 1 from the cycle after correction is applied off, when
+   it makes no more reads. A table read or write is accepted only while the held
+   ``AXIS_CTRL.CORR_EN`` of that axis is 0 and the synchronized CORR_STOPPED of
+   that axis is 1. Otherwise it ends with ERROR and the table is unchanged.
+   Software turns correction off, applies, and waits until
+   ``AXIS_STATUS.CORR_STOPPED`` reads 1 before writing the table.
+
+   CORR_STOPPED comes from the core's applied state, never from a handshake. A
+   fabric reset restarts the fabric's copy of it at 0, so after a fabric reset
+   alone table accesses end with ERROR until the level has crossed again. If the
+   core still applies correction on, they end with ERROR until software applies
+   correction off. A core reset returns the applied CORR_EN to 0, so the core
+   makes no reads and CORR_STOPPED is 1.
 
 Capture reads against writes and freeze
    A capture entry is read only while the axis is frozen. A capture read while the
@@ -284,23 +390,27 @@ Capture reads against writes and freeze
    undefined. Each regular or strobe beat is written, as it was sent.
 
 Accesses around resets
-   As given under Resets. In short: during and just after a fabric reset,
-   transfers are ignored. While the fabric's view of the core reset is asserted,
-   every access to the core side ends with ERROR. An access in the first cycle after
-   either view is released is served normally.
+   The outcome of every access that meets a reset, or that follows one, is given
+   under Resets, in "Accesses during and after resets".
 
 Clock domain crossings
 ----------------------
 
-================================ ==========================================================
+================================ ==========================================================================
 Crossing                         Scheme
-================================ ==========================================================
+================================ ==========================================================================
 configuration and commands       held data, request and acknowledge toggles, two-flop synchronizers
 read-back of core registers      request and acknowledge toggles, core-side holding register
 interrupt and status levels      two-flop synchronizers of sticky levels
+core reset into the fabric       reset synchronizer on ``fab_clk`` followed by a two-flop synchronizer
 resets                           reset synchronizers, bypassed only when ``test_mode`` is 1
 correction table                 the two-port SRAM, quasi-static by the table rule above
-================================ ==========================================================
+================================ ==========================================================================
+
+The toggles of both handshakes, their synchronizers, the held data and the
+core's holding register are cleared only by the power-on reset, so both
+halves of a handshake stay in step through a reset of either domain alone. A
+fabric reset alone never reaches the core.
 
 The strobe and the ADC data are synchronous to ``core_clk``.
 

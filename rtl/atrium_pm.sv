@@ -36,12 +36,13 @@ module atrium_pm #(
 );
 
   // Resets
+  logic power_on_in_n;
   logic core_rst_sync_n;
   logic fab_rst_sync_n;
+  logic power_on_core_n;
+  logic power_on_fab_n;
   logic core_rst_fab_n;
-  logic fab_rst_core_n;
-  logic cdc_core_rst_n;
-  logic cdc_fab_rst_n;
+  logic core_run_fab;
 
   // Core timing
   logic [1:0] cnt;
@@ -107,17 +108,19 @@ module atrium_pm #(
   logic [AXES-1:0][15:0] tab_rdata;
 
   // Crossings
-  logic                  cfg_start;
+  logic                  command_clk;
   logic                  cfg_busy;
   logic                  cfg_land;
   logic                  rb_start;
   logic [12:2]           rb_sel;
-  logic                  rb_busy;
+  logic                  rb_abandon;
+  logic                  rb_idle;
+  logic                  rb_pending;
   logic                  rb_done;
   logic                  rb_error;
   logic [63:0]           rb_data;
   logic                  rb_arrive;
-  logic                  rb_pending;
+  logic                  rb_core_pending;
   logic [12:2]           rb_core_sel;
   logic                  rb_valid;
   logic [63:0]           rb_value;
@@ -138,6 +141,29 @@ module atrium_pm #(
     .rst_out_n(fab_rst_sync_n)
   );
 
+  // Power-on reset
+  // Held registers and the crossings keep their state through a reset of
+  // either domain alone. They are cleared only while both reset pins are low.
+  assign power_on_in_n = fab_rst_n | core_rst_n;
+
+  pm_reset_sync u_power_on_fab_sync (
+    .clk(fab_clk),
+    .rst_in_n(power_on_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(power_on_fab_n)
+  );
+
+  pm_reset_sync u_power_on_core_sync (
+    .clk(core_clk),
+    .rst_in_n(power_on_in_n),
+    .test_mode(test_mode),
+    .rst_out_n(power_on_core_n)
+  );
+
+  // Fabric's view of the core reset
+  // The reset synchronizer stretches a short pulse, and the two flops after it
+  // make the view synchronous, because it decides bus responses. A fabric
+  // reset sets the view to "core in reset" until the level has crossed again.
   pm_reset_sync u_core_reset_fab_sync (
     .clk(fab_clk),
     .rst_in_n(core_rst_n),
@@ -145,16 +171,12 @@ module atrium_pm #(
     .rst_out_n(core_rst_fab_n)
   );
 
-  pm_reset_sync u_fab_reset_core_sync (
-    .clk(core_clk),
-    .rst_in_n(fab_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(fab_rst_core_n)
+  pm_cdc_sync u_core_reset_view (
+    .clk(fab_clk),
+    .rst_n(fab_rst_sync_n),
+    .d(core_rst_fab_n),
+    .q(core_run_fab)
   );
-
-  // Either reset clears both halves of a handshake.
-  assign cdc_core_rst_n = core_rst_sync_n & fab_rst_core_n;
-  assign cdc_fab_rst_n = fab_rst_sync_n & core_rst_fab_n;
 
   // Frame counter and strobe
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -238,11 +260,11 @@ module atrium_pm #(
   // Applied configuration and commands
   pm_cdc_config u_cfg_cdc (
     .fab_clk(fab_clk),
-    .fab_rst_n(cdc_fab_rst_n),
-    .fab_start(cfg_start),
+    .fab_power_on_n(power_on_fab_n),
+    .fab_start_clk(command_clk),
     .fab_busy(cfg_busy),
     .core_clk(core_clk),
-    .core_rst_n(cdc_core_rst_n),
+    .core_power_on_n(power_on_core_n),
     .core_land(cfg_land)
   );
 
@@ -279,18 +301,22 @@ module atrium_pm #(
     .SEL_WIDTH(11)
   ) u_readback_cdc (
     .fab_clk(fab_clk),
-    .fab_rst_n(cdc_fab_rst_n),
+    .fab_rst_n(fab_rst_sync_n),
+    .fab_power_on_n(power_on_fab_n),
     .fab_start(rb_start),
     .fab_sel(rb_sel),
-    .fab_busy(rb_busy),
+    .fab_abandon(rb_abandon),
+    .fab_idle(rb_idle),
+    .fab_pending(rb_pending),
     .fab_done(rb_done),
     .fab_data(rb_data),
     .fab_error(rb_error),
     .core_clk(core_clk),
-    .core_rst_n(cdc_core_rst_n),
+    .core_rst_n(core_rst_sync_n),
+    .core_power_on_n(power_on_core_n),
     .scan_en(scan_en),
     .core_arrive(rb_arrive),
-    .core_pending(rb_pending),
+    .core_pending(rb_core_pending),
     .core_sel(rb_core_sel),
     .core_valid(rb_valid),
     .core_value(rb_value),
@@ -301,7 +327,7 @@ module atrium_pm #(
     .AXES(AXES)
   ) u_readback_select (
     .arrive(rb_arrive),
-    .pending(rb_pending),
+    .pending(rb_core_pending),
     .sel(rb_core_sel),
     .channel_phase(channel_phase),
     .channel_integ(channel_integ),
@@ -331,6 +357,7 @@ module atrium_pm #(
   pm_ahb_slave u_ahb (
     .clk(fab_clk),
     .rst_n(fab_rst_sync_n),
+    .power_on_n(power_on_fab_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -358,8 +385,9 @@ module atrium_pm #(
   ) u_regs (
     .clk(fab_clk),
     .rst_n(fab_rst_sync_n),
+    .power_on_n(power_on_fab_n),
     .scan_en(scan_en),
-    .core_reset(~core_rst_fab_n),
+    .core_reset(~core_run_fab),
     .acc_valid(acc_valid),
     .acc_new(acc_new),
     .acc_addr(acc_addr),
@@ -382,11 +410,13 @@ module atrium_pm #(
     .held_clear(held_clear),
     .held_freeze(held_freeze),
     .held_run(held_run),
-    .cfg_start(cfg_start),
+    .command_clk(command_clk),
     .cfg_busy(cfg_busy),
     .rb_start(rb_start),
     .rb_sel(rb_sel),
-    .rb_busy(rb_busy),
+    .rb_abandon(rb_abandon),
+    .rb_idle(rb_idle),
+    .rb_pending(rb_pending),
     .rb_done(rb_done),
     .rb_error(rb_error),
     .rb_data(rb_data),

@@ -7,6 +7,7 @@
 module pm_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        power_on_n,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -78,26 +79,28 @@ module pm_ahb_slave (
     end
   end
 
-  // Waiting transfer
+  // Waiting transfer and write commit
+  // A fabric reset clears only the valid flags and leaves the address alone.
+  // Address flops that cleared one by one while the commit flag was still set
+  // could decode for a moment to another register and open its clock gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
-      wait_addr <= '0;
-      wait_write <= 1'b0;
+      wr_commit <= 1'b0;
     end else begin
       wait_valid <= acc_valid & ~acc_ready & ~acc_error;
-      wait_addr <= acc_addr;
-      wait_write <= acc_write;
+      wr_commit <= respond_ready & acc_write;
     end
   end
 
-  // Write commit in the last data-phase cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_commit <= 1'b0;
+  always_ff @(posedge clk or negedge power_on_n) begin
+    if (!power_on_n) begin
+      wait_addr <= '0;
+      wait_write <= 1'b0;
       wr_addr <= '0;
     end else begin
-      wr_commit <= respond_ready & acc_write;
+      wait_addr <= acc_addr;
+      wait_write <= acc_write;
       wr_addr <= acc_addr;
     end
   end

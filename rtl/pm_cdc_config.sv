@@ -1,16 +1,16 @@
 // Configuration and command crossing, fabric to core.
-// The fabric keeps its held registers still and toggles the request. The core
-// sees the synchronized toggle, takes the held data in the one landing cycle
-// and returns the toggle as the acknowledge. Each half is reset by its own
-// domain's reset combined with the other domain's reset, so that either reset
-// leaves both toggles at 0.
+// The fabric keeps its held registers still and toggles the request on the same
+// gated clock edge that loads the held COMMAND bits. The core sees the
+// synchronized toggle, takes the held data in the one landing cycle and returns
+// the toggle as the acknowledge. Only the power-on reset clears the toggles, so
+// a reset of either domain alone never puts them out of step.
 module pm_cdc_config (
   input  logic fab_clk,
-  input  logic fab_rst_n,
-  input  logic fab_start,
+  input  logic fab_power_on_n,
+  input  logic fab_start_clk,
   output logic fab_busy,
   input  logic core_clk,
-  input  logic core_rst_n,
+  input  logic core_power_on_n,
   output logic core_land
 );
 
@@ -20,17 +20,17 @@ module pm_cdc_config (
   logic core_ack;
 
   // Fabric half
-  always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  always_ff @(posedge fab_start_clk or negedge fab_power_on_n) begin
+    if (!fab_power_on_n) begin
       fab_req <= 1'b0;
-    end else if (fab_start) begin
+    end else begin
       fab_req <= ~fab_req;
     end
   end
 
   pm_cdc_sync u_ack_sync (
     .clk(fab_clk),
-    .rst_n(fab_rst_n),
+    .rst_n(fab_power_on_n),
     .d(core_ack),
     .q(fab_ack)
   );
@@ -38,15 +38,18 @@ module pm_cdc_config (
   assign fab_busy = fab_req ^ fab_ack;
 
   // Core half
+  // The core acknowledges in every cycle, also during a core reset. A command
+  // that lands then is dropped, because everything that it would load is held
+  // in reset, and the fabric never waits on a core that is in reset.
   pm_cdc_sync u_req_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_power_on_n),
     .d(fab_req),
     .q(core_req)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_power_on_n) begin
+    if (!core_power_on_n) begin
       core_ack <= 1'b0;
     end else begin
       core_ack <= core_req;

@@ -3,11 +3,14 @@
 // once, makes it wait on one of the crossings or the correction table, or ends
 // it with ERROR. Reads in an address phase see the value that a write landing
 // in the same cycle leaves behind, so back-to-back transfers act in bus order.
+// Held registers are cleared only by the power-on reset, and a fabric reset
+// alone returns only the fabric-local registers to their defaults.
 module pm_regs #(
   parameter int AXES = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  power_on_n,
   input  logic                  scan_en,
   input  logic                  core_reset,
   input  logic                  acc_valid,
@@ -32,11 +35,13 @@ module pm_regs #(
   output logic [AXES-1:0]       held_clear,
   output logic [AXES-1:0]       held_freeze,
   output logic [AXES-1:0]       held_run,
-  output logic                  cfg_start,
+  output logic                  command_clk,
   input  logic                  cfg_busy,
   output logic                  rb_start,
   output logic [12:2]           rb_sel,
-  input  logic                  rb_busy,
+  output logic                  rb_abandon,
+  input  logic                  rb_idle,
+  input  logic                  rb_pending,
   input  logic                  rb_done,
   input  logic                  rb_error,
   input  logic [63:0]           rb_data,
@@ -155,11 +160,11 @@ module pm_regs #(
   reg_kind_t       wr_kind;
   logic [2:0]      wr_unit;
   logic            forward;
+  logic            cfg_start;
   logic            cfg_busy_now;
   logic            table_open;
   logic            read_hi_load;
   logic            read_hi_clk;
-  logic            command_clk;
   logic [31:0]     read_hi;
   logic [AXES-1:0] irq_enable;
   logic [AXES-1:0] corr_en_now;
@@ -195,8 +200,8 @@ module pm_regs #(
       .gated_clk(freq_clk)
     );
 
-    always_ff @(posedge freq_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge freq_clk or negedge power_on_n) begin
+      if (!power_on_n) begin
         freq <= 32'h2666_6666;
       end else begin
         freq <= wr_data;
@@ -210,8 +215,8 @@ module pm_regs #(
       .gated_clk(loop_clk)
     );
 
-    always_ff @(posedge loop_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge loop_clk or negedge power_on_n) begin
+      if (!power_on_n) begin
         kp_shift <= 4'd7;
         ki_shift <= 4'd1;
       end else begin
@@ -229,11 +234,13 @@ module pm_regs #(
   for (genvar k = 0; k < AXES; k++) begin : g_axis
     logic        preset_lo_clk;
     logic        preset_hi_clk;
+    logic        inject_clk;
     logic [31:0] preset_lo;
     logic [7:0]  preset_hi;
+    logic [5:0]  inject_bit;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge power_on_n) begin
+      if (!power_on_n) begin
         held_corr_en[k] <= 1'b0;
       end else if (wr_commit && wr_kind == R_AXIS_CTRL && wr_unit == 3'(k)) begin
         held_corr_en[k] <= wr_data[0];
@@ -247,8 +254,8 @@ module pm_regs #(
       .gated_clk(preset_lo_clk)
     );
 
-    always_ff @(posedge preset_lo_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge preset_lo_clk or negedge power_on_n) begin
+      if (!power_on_n) begin
         preset_lo <= '0;
       end else begin
         preset_lo <= wr_data;
@@ -262,8 +269,8 @@ module pm_regs #(
       .gated_clk(preset_hi_clk)
     );
 
-    always_ff @(posedge preset_hi_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge preset_hi_clk or negedge power_on_n) begin
+      if (!power_on_n) begin
         preset_hi <= '0;
       end else begin
         preset_hi <= wr_data[7:0];
@@ -272,19 +279,33 @@ module pm_regs #(
 
     assign held_preset_value[k] = {preset_hi, preset_lo};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        held_inject_bit[k] <= '0;
-      end else if (wr_commit && wr_kind == R_INJECT && wr_unit == 3'(k)) begin
-        held_inject_bit[k] <= wr_data[5:0];
+    // One gate for the whole field, so that a fabric reset at the commit
+    // edge leaves either the old or the new bit number, never a mix.
+    pm_clock_gate u_inject_gate (
+      .clk(clk),
+      .enable(wr_commit && wr_kind == R_INJECT && wr_unit == 3'(k)),
+      .test_enable(scan_en),
+      .gated_clk(inject_clk)
+    );
+
+    always_ff @(posedge inject_clk or negedge power_on_n) begin
+      if (!power_on_n) begin
+        inject_bit <= '0;
+      end else begin
+        inject_bit <= wr_data[5:0];
       end
     end
+
+    assign held_inject_bit[k] = inject_bit;
 
     // AXIS_CTRL as it stands after a write landing in this cycle
     assign corr_en_now[k] = (wr_commit && wr_kind == R_AXIS_CTRL && wr_unit == 3'(k)) ? wr_data[0] : held_corr_en[k];
   end
 
   // COMMAND starts a transfer when any bit is set
+  // The gated clock also toggles the request of the configuration crossing,
+  // so a fabric reset at the commit edge starts the transfer with its new
+  // bits or does neither.
   assign cfg_start = wr_commit && wr_kind == R_COMMAND && wr_data != 32'd0;
   assign cfg_busy_now = cfg_busy | cfg_start;
 
@@ -295,8 +316,8 @@ module pm_regs #(
     .gated_clk(command_clk)
   );
 
-  always_ff @(posedge command_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge command_clk or negedge power_on_n) begin
+    if (!power_on_n) begin
       held_apply <= 1'b0;
       held_preset <= '0;
       held_inject <= '0;
@@ -384,7 +405,7 @@ module pm_regs #(
     case (acc_kind)
       R_ID: stored_rdata = ID_VALUE;
       R_BUILD: stored_rdata = BUILD_VALUE;
-      R_XSTATUS: stored_rdata = {29'd0, rb_busy, core_reset, cfg_busy_now};
+      R_XSTATUS: stored_rdata = {29'd0, ~rb_idle, core_reset, cfg_busy_now};
       R_IRQ_STATUS: stored_rdata = {{(24 - AXES){1'b0}}, invalid, {(8 - AXES){1'b0}}, mismatch};
       R_IRQ_ENABLE: stored_rdata = {{(32 - AXES){1'b0}}, irq_enable};
       R_READ_HI: stored_rdata = read_hi;
@@ -410,6 +431,7 @@ module pm_regs #(
     acc_ready = 1'b1;
     acc_error = 1'b0;
     rb_start = 1'b0;
+    rb_abandon = 1'b0;
     read_hi_load = 1'b0;
     tab_men = '0;
     tab_wen = 1'b0;
@@ -429,10 +451,13 @@ module pm_regs #(
       end
       R_INTEGRATOR, R_PHASE, R_AXIS_STATUS, R_POSITION_LO, R_CAPTURE: begin
         // The fabric's view of the core reset decides, never the handshake.
-        acc_error = acc_write | core_reset | (~acc_new & rb_done & rb_error);
-        acc_ready = ~acc_new & rb_done;
-        rb_start = acc_valid & acc_new & ~acc_write & ~core_reset;
-        read_hi_load = acc_valid & ~acc_new & rb_done & ~rb_error & ~core_reset
+        // A read starts once the crossing is idle, and one that ends with
+        // ERROR gives up its request.
+        acc_error = acc_write | core_reset | (rb_done & rb_error);
+        acc_ready = rb_done;
+        rb_start = acc_valid & ~acc_write & ~core_reset & ~rb_pending & rb_idle;
+        rb_abandon = acc_valid & core_reset;
+        read_hi_load = acc_valid & rb_done & ~rb_error & ~core_reset
                        & (acc_kind == R_POSITION_LO || acc_kind == R_CAPTURE);
       end
       R_TABLE: begin

@@ -29,21 +29,22 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hpr
 reason = "only word transfers are taken, so address bits 1:0 are ignored. A burst is taken beat by beat, so neither the burst type nor SEQ against NONSEQ matters, and protection and lock carry nothing for a register file"
 
 # Resets
-# Each reset is released through a two-flop synchronizer in its own domain and one in the other domain, for the far
-# half of every handshake.
+# Each reset is released through a two-flop synchronizer of its own domain. The power-on synchronizers of both
+# domains see the two pins through an OR gate, so they assert only while both resets are asserted together. The
+# fabric's view of the core reset is its own reset synchronizer followed by a two-flop synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.sync_meta", "u_core_reset_sync.sync_out", "u_core_reset_fab_sync.sync_meta", "u_core_reset_fab_sync.sync_out"]
+to = ["u_core_reset_sync.sync_meta", "u_core_reset_sync.sync_out", "u_core_reset_fab_sync.sync_meta", "u_core_reset_fab_sync.sync_out", "u_power_on_fab_sync.sync_meta", "u_power_on_fab_sync.sync_out", "u_power_on_core_sync.sync_meta", "u_power_on_core_sync.sync_out"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through reset synchronizers on core_clk and fab_clk"
+reason = "the core reset is asserted asynchronously and released through reset synchronizers on core_clk and fab_clk, and with the fabric reset through the power-on synchronizers of both clocks"
 
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
-to = ["u_fab_reset_sync.sync_meta", "u_fab_reset_sync.sync_out", "u_fab_reset_core_sync.sync_meta", "u_fab_reset_core_sync.sync_out"]
+to = ["u_fab_reset_sync.sync_meta", "u_fab_reset_sync.sync_out", "u_power_on_fab_sync.sync_meta", "u_power_on_fab_sync.sync_out", "u_power_on_core_sync.sync_meta", "u_power_on_core_sync.sync_out"]
 modes = ["func"]
-reason = "the fabric reset is asserted asynchronously and released through reset synchronizers on fab_clk and core_clk"
+reason = "the fabric reset is asserted asynchronously and released through its reset synchronizer on fab_clk, and with the core reset through the power-on synchronizers of both clocks"
 
 # Toggles and sticky status levels into two-flop synchronizers
 [[crossing]]
@@ -60,20 +61,12 @@ reason = "sticky status levels of each axis, synchronized on fab_clk for the sta
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.g_channel[*].freq", "u_regs.g_channel[*].kp_shift", "u_regs.g_channel[*].ki_shift", "u_regs.held_corr_en", "u_regs.held_apply"]
-reason = "held configuration, loaded into the applied registers through the apply clock gate, whose enable is the landing cycle of the synchronized request toggle"
+reason = "held configuration, reset only at power-on and loaded into the applied registers through the apply clock gate, whose enable is the landing cycle of the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.held_preset", "u_regs.g_axis[*].preset_hi", "u_regs.g_axis[*].preset_lo", "u_regs.held_clear", "u_regs.held_inject", "u_regs.held_freeze", "u_regs.held_run"]
-reason = "held commands and their operands, which the core takes only in the landing cycle of the synchronized request toggle"
-
-# The core samples the injected bit number in every cycle, not only on landing, and uses it only in the cycle after
-# the landing, while the mask is applied. The held value has then been still since the request toggle.
-[[crossing]]
-scheme = "other"
-from = ["u_regs.held_inject_bit"]
-to = ["g_axis[*].u_axis.u_unwrap.inject_bit"]
-reason = "sampled in every core cycle and used only in the cycle after the landing of the synchronized request toggle, while the fabric holds it still"
+from = ["u_regs.held_preset", "u_regs.g_axis[*].preset_hi", "u_regs.g_axis[*].preset_lo", "u_regs.held_clear", "u_regs.held_inject", "u_regs.held_freeze", "u_regs.held_run", "u_regs.g_axis[*].inject_bit"]
+reason = "held commands and their operands, reset only at power-on, which the core takes only in the landing cycle of the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"

@@ -258,20 +258,30 @@ module reset_xcheck_tb;
     if (!$value$plusargs("scenario=%s", scenario))
       scenario = "together";
 
-    // First resets from the unknown start
+    // Power-on: both resets asserted together from the unknown start, released together or one after the other.
     // The pins start unknown, so that the first assertion is an edge, as at power-up.
     case (scenario)
       "core_first": begin
-        #0.5 fab_rst_n = 1'b1;
-        core_reset();
+        phase = "both resets";
+        #1.3 core_rst_n = 1'b0;
+        fab_rst_n = 1'b0;
+        #(RESET_TIME);
+        core_release();
+        phase = "fabric reset";
         repeat (40) @(negedge core_clk);
-        fab_reset();
+        fab_release();
+        phase = "after both resets";
       end
       "fabric_first": begin
-        #0.5 core_rst_n = 1'b1;
-        fab_reset();
+        phase = "both resets";
+        #1.3 core_rst_n = 1'b0;
+        fab_rst_n = 1'b0;
+        #(RESET_TIME);
+        fab_release();
+        phase = "core reset";
         repeat (40) @(negedge core_clk);
-        core_reset();
+        core_release();
+        phase = "after both resets";
       end
       "together": begin
         phase = "both resets";
