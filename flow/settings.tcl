@@ -5,6 +5,8 @@ set utilization_target 0.48
 set outline_aspect 1.5
 set core_margin 7.56
 set growth_allowance 1.11
+# The outline was frozen with the RTL at 387 rows: a core of 2,201.76 x 1,462.86 um in a die of 2,216.97 x 1,477.98 um.
+set outline_rows 387
 set strip_gap 10.0
 set macro_halo 30.0
 set pin_edge_depth 30.0

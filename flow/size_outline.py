@@ -76,8 +76,10 @@ def main():
     placed_area = (cell_area + scan_extra) * growth
     core_area = (placed_area + macro_area) / utilization
 
-    # Rows first, then a die of exactly 3:2 around them, and the widest core of whole sites inside it.
-    rows = math.ceil(math.sqrt(core_area / aspect) / ROW)
+    # Rows first, then a die of exactly 3:2 around them, and the widest core of whole sites inside it. Once the
+    # outline is frozen, the settings give the rows and the netlist only sets the planned utilization.
+    sized_rows = math.ceil(math.sqrt(core_area / aspect) / ROW)
+    rows = int(flow.get("outline_rows", sized_rows))
     core_height = rows * ROW
     die_height = core_height + 2 * margin
     die_width = snap(aspect * die_height, GRID)
@@ -99,6 +101,8 @@ def main():
         f"macros                           {sum(n for m, n in masters.items() if m.startswith('RM_')):10d}",
         f"  their area                     {macro_area:10.0f} um2",
         f"core area at {utilization:.0%}                {core_area:10.0f} um2",
+        f"rows for that area               {sized_rows:10d}",
+        f"rows of the outline              {rows:10d}" + ("  (frozen)" if "outline_rows" in flow else ""),
         f"core                             {core_width:.2f} x {core_height:.2f} um ({rows} rows of {sites} sites)",
         f"die                              {die_width:.2f} x {die_height:.2f} um",
         f"utilization planned              {(placed_area + macro_area) / (core_width * core_height):10.3f}",
