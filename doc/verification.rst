@@ -27,10 +27,16 @@ that the design review asked for:
 * the peak position error at -2.2, 0 and +2.2 m/s and over the speed sweep, and
   the image attenuation of the I and Q path (DR-2), section "Speed sweep and
   image (DR-2)",
-* the data-age extrapolation at every value of ``d`` and under acceleration,
-  section "Data age",
+* the data-age extrapolation at every value of ``d``, at both top speeds and
+  under acceleration (DR-14), section "Data age",
 * the split frequency away from 20 MHz (DR-4), section "Reference offset
   (DR-4)",
+* a cyclic error of 3 nm with correction off and on, before and after the
+  correction moved ahead of the output filter (DR-15), section "Cyclic error
+  correction",
+* the settling of the output filter after a preset (DR-16), section "Preset",
+* phase jumps of the input against a per-sample and a windowed step test
+  (DR-19), section "Phase jumps",
 * lock from reset and the open-loop margins of the reset gains, section "Loop
   gains".
 
@@ -42,13 +48,15 @@ error that they found is stated in :doc:`model`, section "Remaining error".
 Test cases
 ----------
 
-``python3 model/gen_cases.py`` writes the seven cases of :doc:`model`, section
+``python3 model/gen_cases.py`` writes the eight cases of :doc:`model`, section
 "Test cases", into ``tests/cases/``. Each has a stimulus file (ADC words and
 strobe of every cycle), a beats file (every beat of every axis) and an info
 file. The info file holds ``INTEGRATOR`` and ``PHASE`` of every channel in the
-first cycle after the case, and the case's APPLY commands.
+first cycle after the case, and the case's APPLY commands with their ``FREQ``,
+``LOOP`` and ``AXIS_CTRL``. The case ``cyclic`` also has a table file with the
+256 entries of every axis.
 
-Every case ends with 64 cycles of zero ADC words. In all seven cases the first
+Every case ends with 64 cycles of zero ADC words. In all eight cases the first
 ten of them drain every loop, after which the loop error and the proportional
 term stay 0.
 From the end of the case on, each integrator therefore holds the value in the
@@ -86,12 +94,15 @@ Every run applies these checks throughout:
 * ``pos_tvalid`` is high exactly in the cycles with ``n mod 4 = 2`` from cycle
   2 on and low during a core reset, and no stream bit is ever unknown.
 * Every beat of every axis is compared with the model's beat. The velocity and
-  ``tuser[0]`` must be equal always. The position must be equal, or, after a
-  preset, differ by one constant that the bench learns and holds against the
-  preset value. While correction is on, the bench adds the entry of its own
-  copy of the table at the fringe phase of the uncorrected position.
-  ``tuser[1]`` follows the model, or the run's expectation after a preset, an
-  injection or a short reset.
+  ``tuser[0]`` must be equal always, and every strobe beat of the model must be
+  explained by the strobe column of the stimulus. The position must be equal,
+  or, after a preset or while correction runs over a table of one word, differ
+  by one constant that the bench learns and then holds exactly (see below).
+* ``tuser[1]`` follows the model, or the run's expectation after a preset, an
+  injection or a short reset. After a preset it must be set on every beat up to
+  511 cycles after the earliest landing that the bus allows, and clear (unless
+  a mismatch is expected) from 511 cycles after the latest. Only the beats in
+  between may carry either value.
 * A ``POSITION_LO`` and ``READ_HI`` pair must equal a regular beat of the read's
   window. A read whose window holds only strobe beats is counted as open.
 * The AHB-Lite monitor checks the two-cycle ERROR response, an idle OKAY
@@ -113,8 +124,10 @@ and fails unless it is 4.
 Runs
 ~~~~
 
-The beat counts are those of the run named in "Results" below, summed over the
-three axes.
+The sign-off command allows twelve runs, so ``cases`` plays five cases one
+after the other, each from its own power-on and with the same checks as a run
+of its own. The beat counts are those of the run named in "Results" below,
+summed over the three axes.
 
 .. list-table::
    :header-rows: 1
@@ -132,42 +145,29 @@ three axes.
        APPLY of the reset values, and the beat interval
      - 15,048
      - DR-1, DR-2
-   * - ``speed_neg``
-     - ``speed_neg``
-     - position and status reads while the axes ramp to -2.2 m/s
-     - 6,048
-     - DR-2
-   * - ``speed_zero``
-     - ``speed_zero``
-     - the same at rest
-     - 6,048
-     - DR-2
-   * - ``speed_pos``
-     - ``speed_pos``
-     - the same at +2.2 m/s
-     - 6,048
-     - DR-2
-   * - ``ref_offset``
-     - ``ref_offset``
-     - the same with a 20.1 MHz split
-     - 6,048
-     - DR-4
-   * - ``full_scale``
-     - ``full_scale``
-     - the same, and one integrator must end at full scale
-     - 9,798
-     - DR-7
+   * - ``cases``
+     - ``speed_neg``, ``speed_zero``, ``speed_pos``, ``ref_offset``,
+       ``full_scale``
+     - position and status reads while the axes ramp to -2.2 m/s, at rest, to
+       +2.2 m/s and with a 20.1 MHz split, and one integrator that must end at
+       full scale. In ``speed_neg`` and ``speed_pos`` every axis must have at
+       least one strobe beat of each ``d`` compared while it moves at 95% of
+       full speed or more, and the run prints the counts
+     - 33,990
+     - DR-2, DR-4, DR-7, DR-14
    * - ``resets``
      - ``workload``
      - Fabric resets during a core-side read after one and after two transfers,
-       and while a held write waits behind a COMMAND, with accesses on the
-       first three edges after each. Core resets that meet a read, a held write
-       and a COMMAND, with accesses during them and in the first fabric cycle
-       after. A 0.3-cycle core reset after a preset, with INVALID and
-       ``tuser[1]`` until the next preset. Core resets in test mode, one of
-       them between two core edges after a PRESET.
-     - 25,290
-     - DR-5, DR-8
+       and while a held write waits behind a COMMAND, with held registers read
+       back afterwards and accesses on the first three edges after each. The
+       table rule after a fabric reset alone. Core resets at eight times into
+       a position read, and during a held write and a COMMAND write that wait
+       behind a COMMAND that has not landed, with accesses during them and in
+       the first fabric cycle after. A 0.3-cycle core reset after a preset.
+       Core resets in test mode, one of them between two core edges after a
+       PRESET, and 24 power-on reset pulses in test mode
+     - 35,271
+     - DR-5, DR-8, DR-17, DR-18
    * - ``inject``
      - ``workload``
      - INJECT of bits 5, 39, 0, 50 and 17 with and without a preset, status,
@@ -175,6 +175,13 @@ three axes.
        while the position runs on
      - 15,048
      - DR-3
+   * - ``preset``
+     - ``workload``
+     - INVALID on the stream and in ``AXIS_STATUS`` around presets at speed:
+       one after a core reset, two about 415 cycles apart (the second while
+       INVALID is still set), and one with INVALID clear
+     - 15,048
+     - DR-16
    * - ``config`` seed 1
      - ``speed_zero``
      - back-to-back writes with changing held data around APPLY of the reset
@@ -187,40 +194,146 @@ three axes.
      - the same at another phase and rate of the fabric clock
      - 15,048
      - DR-6
+   * - ``fabric_resets`` seeds 3 and 4
+     - ``workload``, twice
+     - Fabric reset pulses at swept times around the commit edge of a COMMAND
+       that carries an APPLY and a PRESET, while tracking at speed, and of an
+       APPLY of a new ``FREQ`` after the case
+     - 30,096 each
+     - DR-17
    * - ``table_capture``
      - ``workload``
      - the register map (errors, sizes, read-only registers, IDLE and BUSY, a
-       stalled bus), the table rule, correction on axes 0, 1 and 2 with random
-       tables, and the capture rule and read-back
+       stalled bus), the table rule, correction on axes 0, 1 and 2 over tables
+       of one word, and the capture rule and read-back
      - 15,048
      - none
    * - ``freq_apply``
      - ``freq_apply``
-     - two APPLY commands landed in the case's cycles, a ``FREQ`` other than
-       the reset value, a step of the split frequency, and gains that drive
-       every integrator and proportional term into both limits
+     - two APPLY commands landed in the case's cycles, each met by a fabric
+       reset after its commit edge, a ``FREQ`` other than the reset value, a
+       step of the split frequency, and gains that drive every integrator and
+       proportional term into both limits
      - 6,858
-     - DR-7
+     - DR-7, DR-17
+   * - ``cyclic``
+     - ``cyclic``
+     - tables written while the core is held in reset, correction applied on
+       every axis in the case's cycle, and the corrected stream compared bit
+       for bit
+     - 4,965
+     - DR-15
 
 The arctangent ring (DR-9) is compared with the model through the residual in
 every beat of every run.
 
-How ``freq_apply`` lands an APPLY in a given cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How ``freq_apply`` and ``cyclic`` land an APPLY in a given cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model needs the landing cycle of each APPLY, and the configuration crossing
-decides it. We measure it instead of assuming it. In this run the fabric clock
-is exactly 20 ns, so the two clocks repeat their alignment every 60 ns. The ADC
-words of the case are 0 until cycle 600, so every loop runs free and ``PHASE``
-steps by the reset ``FREQ`` up to the landing cycle and by the new ``FREQ``
-after it. One ``PHASE`` read then fits exactly one landing cycle, and the bench
-fails unless it does. The bench resets the core, places the new cycle 0 so that
-a write at the same clock alignment lands in cycle 64, writes again, and reads
-``PHASE`` once more to confirm cycle 64. The second APPLY is written a multiple
-of three fabric cycles later and lands 8k core cycles later, in cycle 7,000.
-Every beat after it must still equal the model's. With the second landing
-moved by 8 cycles in the info file, the run failed at the first beat that
-followed it.
+decides it. We measure it instead of assuming it. In these runs the fabric
+clock is exactly 20 ns, so the two clocks repeat their alignment every 60 ns.
+The ADC words of both cases are 0 until cycle 600, so every loop runs free and
+``PHASE`` steps by the reset ``FREQ`` up to the landing cycle and by the new
+``FREQ`` after it. One ``PHASE`` read then fits exactly one landing cycle, and
+the bench fails unless it does. The bench resets the core, places the new cycle
+0 so that a write at the same clock alignment lands in cycle 64, writes again,
+and (in ``freq_apply``) reads ``PHASE`` once more to confirm cycle 64. The
+second APPLY is written a multiple of three fabric cycles later and lands 8k
+core cycles later, in cycle 7,000. Every beat after it must still equal the
+model's. With the second landing moved by 8 cycles in the info file, the run
+failed at the first beat that followed it.
+
+In ``freq_apply`` a fabric reset pulse starts 2 ns after the commit edge of
+the first APPLY of the second start and 6.5 ns after that of the second APPLY.
+Both transfers must still land in their cycles, so ``PHASE`` and every beat
+after them stay the model's, and the held ``FREQ`` must read back on the first
+edge that is served after the reset.
+
+The APPLY of ``cyclic`` keeps ``FREQ`` and only turns correction on, so
+``PHASE`` cannot show where it lands. The calibration start therefore applies
+``FREQ`` 0x275C_28F6 instead, and the second start writes the 768 table
+entries, the case's ``FREQ``, ``LOOP`` and ``AXIS_CTRL`` while the core is in
+reset. In the dark cycles the fringe phase is 0, so the filter input steps by
+entry 0 of each table at the landing, and a landing one cycle off changes the
+beats that follow.
+
+INVALID around a preset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``preset`` checks the rule of :doc:`interface`, section "Errors", on
+every beat. If a preset loads the copies at the end of cycle L, the beat of
+cycle b carries INVALID of cycle b - 1, so the first flagged beat after INVALID
+was clear lies in cycle L + 2 to L + 5, and the last one in cycle L + 509 to
+L + 512. The interface leaves the landing cycle open, so the bench bounds L in
+two more ways. The bus gives the cycles of the commit edge and of the
+acknowledge. The first beat that leaves the old position gives L + 20 to
+L + 23, because the new accumulator reaches ``z4`` in cycle L + 8 and ``z4`` of a
+cycle with ``cnt = 2`` leaves in the beat 12 cycles later. A strobe beat carries
+a position latched earlier, so only a regular beat that still shows the old
+position bounds L from below. Every ``AXIS_STATUS`` read, issued back to back
+from the preset to 700 cycles after it, must show INVALID of one cycle of its
+window for a landing within these bounds.
+
+On the RTL of the run in "Results", the three parts gave the following.
+
+============================== ==================== =============================== =============
+Part                           L from the bounds    Flagged beats (cycles)          Beats flagged
+============================== ==================== =============================== =============
+after a core reset             4,239 to 4,242       from the reset to 4,754
+two presets                    4,993 to 4,994,      4,998 to 5,918                  231
+                               5,407 to 5,410
+one preset, INVALID clear      6,161 to 6,162       6,166 to 6,670                  127
+============================== ==================== =============================== =============
+
+With the base RTL, which cleared INVALID in cycle L + 1, the run fails in all
+three parts.
+
+Fabric resets against the configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step of ``fabric_resets`` writes ``PRESET_LO``, ``PRESET_HI``, ``AXIS_CTRL``
+and ``INJECT`` of one axis and ``FREQ`` and ``LOOP`` of its channel, then a
+``COMMAND`` with APPLY and the axis's PRESET, and asserts ``fab_rst_n`` from
+19 ns before to 49 ns after the edge that commits that write, spread by the
+golden ratio over the steps. Over a run the assertions fall in every quarter of
+the core cycle, 10 to 33 times each. The tables hold zeros and the APPLY toggles the
+axis's CORR_EN, so the stream stays the model's while ``CORR_STOPPED`` shows
+the applied value. With INVALID clear before the step, INVALID shows whether
+the preset loaded. After the reset the bench requires:
+
+* the access on the first served edge (a held ``PRESET_LO`` read) and every
+  held register read back as written, and ``IRQ_ENABLE`` at its reset value,
+* CORR_EN applied as written exactly when INVALID is set, never one without the
+  other,
+* the transfer landed when the reset came more than 0.5 ns after the commit
+  edge, and not when it came more than 0.5 ns before,
+* when nothing landed, every beat since the COMMAND at the old position with
+  ``tuser[1]`` clear, and when it landed, INVALID for 512 cycles and a new
+  constant offset that the preset value explains,
+* the other two axes compared exactly throughout.
+
+After the case each step writes a random ``FREQ`` and ``LOOP`` of one channel
+and meets an APPLY with a reset in the same way. Two ``PHASE`` reads must fit
+exactly the old ``FREQ`` or a landing of the new one within the transfer, and a
+plain APPLY afterwards must land the written ``FREQ`` if the first did not.
+Each run has two passes with different pulse times, the second after a core
+reset.
+
+Core resets during accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``resets`` a core reset meets a ``POSITION_LO`` read 2 to 100 ns after its
+address phase, eight times. The read must end with ERROR, or with OKAY and a
+word that equals one of the last eight beats before the reset or the regular
+beat that was about to leave, never the cleared word. A held-data write and a
+``COMMAND`` write that wait behind a ``COMMAND`` that has not landed meet a core
+reset 4 ns after the edge that commits the first ``COMMAND``, and the ``COMMAND``
+write again 24 and 44 ns after it.
+The held write must end with OKAY, the ``COMMAND`` write with ERROR or OKAY. The
+commands of both (a FREEZE and a PRESET each) must be dropped, so no axis
+freezes and INVALID of both preset axes is still set 700 cycles after the
+reset.
 
 Gate-level checks
 -----------------
@@ -252,52 +365,81 @@ reset-xcheck-bad``, 17 s).
 Results
 -------
 
-The figures below come from ``signoff run signoff/atrium_pm.toml --only
-lock,design,bench,coverage,mutants -j 4 --out build/vb_signoff_final``, run on
-2026-12-20 from 01:04 UTC on the working tree of that time.
+The bench figures below come from ``signoff run signoff/atrium_pm.toml --only
+lock,design,bench --out build/h_bench/bench``, run on 2026-12-20 at 04:58 UTC on
+the working tree of that time, 20 s in all.
 
 ====================== ============================================ ===================
 Check                  Result                                       Bar
 ====================== ============================================ ===================
-bench                  12 of 12 runs pass, 2.7 s of simulation      under 40 s
+bench                  12 of 12 runs pass, 3.8 s of simulation      under 40 s
 beat interval          4 cycles                                     4
-line coverage          962 of 962 lines (100%)                      90%
-branch coverage        533 of 533 branches (100%)                   90%
-mutants, all modules   29 of 30 caught (96.7%)                      85%
-mutants, control       18 of 20 caught (90%)                        70%
 ====================== ============================================ ===================
 
-All twelve runs also pass in the four-state simulator on the RTL, with the same
-beat and read counts. The simulator prints hold warnings from the timing checks
-of the kit's SRAM models there, because the RTL has no delays. The bench does
-not read them.
+The other counts of that run were these.
+
+============================================================ =========================================
+Count                                                        Result
+============================================================ =========================================
+strobe beats at full speed, ``speed_neg``, ``d`` = 0 to 3    8, 4, 5, 3 (axes 0, 1), 8, 4, 4, 3 (axis 2)
+strobe beats at full speed, ``speed_pos``, ``d`` = 0 to 3    5, 7, 2, 4 (axis 0), 4, 7, 2, 4 (axis 1),
+                                                             4, 7, 2, 3 (axis 2)
+fabric resets against APPLY and PRESET, seed 3               162: 42 more than 0.5 ns before the commit
+                                                             edge (none landed), 2 within 0.5 ns (none
+                                                             landed), 118 after (all landed)
+fabric resets against APPLY and PRESET, seed 4               162: 36 before (none landed), 3 within
+                                                             0.5 ns (2 landed), 123 after (all landed)
+fabric resets against an APPLY of ``FREQ``, both seeds       96: 25 before (none landed), 2 within
+                                                             0.5 ns (1 landed), 69 after (all landed)
+position reads that met a core reset                         3 ended with ERROR, 5 with OKAY
+``COMMAND`` writes that waited at a core reset               2 of 3 ended with OKAY
+============================================================ =========================================
+
+All twelve runs also pass in the four-state simulator on the same RTL and
+bench (``poppy sim`` with the SRAM models that the sign-off command builds,
+``+period_ns=7.5``), with the same beat and read counts and no warning.
+
+The same bench on the base RTL, as frozen before the changes of the second
+design review, passes
+``workload``, ``cases`` and ``table_capture`` and fails the other nine runs.
+``resets`` and ``freq_apply`` fail on held registers that a fabric reset
+returned to their defaults, and ``freq_apply`` also on an APPLY that a fabric
+reset after its commit edge dropped. ``inject``, ``config``, ``preset`` and
+``fabric_resets`` fail on INVALID, which cleared at the preset, and
+``fabric_resets`` then also on dropped commands. ``cyclic`` fails on the
+correction added after the output filter.
+
+Coverage and mutants come from ``signoff run signoff/atrium_pm.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/h_bench/function``, run on
+2026-12-20 at 04:59 UTC on the same tree, 5.5 minutes in all.
+
+====================== ============================================ ===================
+Check                  Result                                       Bar
+====================== ============================================ ===================
+line coverage          985 of 985 lines (100%)                      90%
+branch coverage        542 of 542 branches (100%)                   90%
+mutants, all modules   28 of 30 caught (93.3%), 1 set aside         85%
+mutants, control       18 of 20 caught (90%)                        70%
+====================== ============================================ ===================
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-An earlier run of the same draw, ``signoff run signoff/atrium_pm.toml --only
-mutants -j 4 --out build/vb_signoff_mut`` on 2026-12-20 at 00:40 UTC, before
-the quiet tail and ``freq_apply``, left six survivors. Three of them are now
-caught:
+The first run of that command on the present RTL left six survivors. Two of
+them were ``sync_meta`` and ``sync_out`` of the configuration request
+synchronizer left out of the power-on reset. In functional mode the power-on
+reset lasts two cycles of each clock, which flushes both flops, so only a
+power-on reset in test mode, where the reset synchronizers are bypassed, can
+leave the old toggle in one of them. The core then sees a request that nobody
+sent, and its acknowledge makes ``XSTATUS.CFG_BUSY`` read 1 for a moment. The
+``resets`` run now ends with 24 power-on reset pulses of 2 ns in test mode,
+each one transfer after the last, and reads ``XSTATUS`` on the twelve fabric
+edges after each pulse. Both mutants are caught in the run above. (In the base
+RTL a core reset cleared the same flops, and a core reset in test mode caught
+them.)
 
-* ``prop[17]`` stuck at 0 in ``integ & prop`` in the carry-save stage of the
-  reference channel's phase add. That carry term is the majority of ``freq``,
-  ``integ`` and ``prop``, so dropping ``integ & prop`` changes nothing while
-  ``freq[17]`` is 1, which it is in the reset value 0x2666_6666. No case in
-  the reset configuration could reach it. ``freq_apply`` applies 0x275C_28F6,
-  whose bit 17 is 0. In a trace of the model run that writes the case,
-  ``integ[17]`` and ``prop[17]`` of the reference channel are both 1 in 1,831
-  cycles before the second APPLY.
-* ``sync_meta`` and ``sync_out`` of the configuration request synchronizer left
-  out of reset. In functional mode the fabric holds the request toggle at 0 for
-  at least 20 ns after a core reset ends, which flushes both flops before the
-  core leaves reset. In test mode the reset synchronizers are bypassed, and a
-  core reset between two core edges leaves the old toggle in the flop, so the
-  last command acts again. The ``resets`` run now issues one PRESET and then
-  such a reset, and requires INVALID to stay set.
-
-Three survivors remain. We found no input at the ports that tells them from the
-design.
+Four survivors remain. They are the same three kinds that survived on the base
+RTL, and we found no input at the ports that tells them from the design.
 
 ================================================ =======================================================================
 Mutant                                           Why no port-level test sees it
@@ -314,11 +456,33 @@ request                                          the two cycles before the reque
                                                  cycle. The answer differs only when a FREEZE or RUN lands within those
                                                  two cycles. The interface leaves both the landing cycle and the
                                                  arrival cycle open, so either answer conforms.
-``core_seen`` of the read-back crossing inverted Every register read-back then samples its value one cycle after the
-                                                 arrival, and capture reads as in the row above. A crossing one cycle
-                                                 slower conforms to the interface just as well, so no check written
-                                                 from it can fail.
+``core_seen`` of the read-back crossing          The arrival then comes one cycle after the request reaches the core,
+inverted, at the flop and at its use in          so every register read-back samples its value one cycle later. A
+``core_arrive`` (two mutants)                    crossing one cycle slower conforms to the interface just as well, so
+                                                 no check written from it can fail.
 ================================================ =======================================================================
+
+Seen to fail on purpose
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was run once on an input that must fail it, in a scratch copy
+of the RTL or the bench outside the repository.
+
+============================================================= ====================================================
+Input                                                         Result
+============================================================= ====================================================
+``speed_zero`` counted as a full-speed case                   no strobe beat of any ``d``, 12 failures
+the fabric's CORR_STOPPED synchronizer on the power-on reset  ``resets`` fails, a table write in the first cycle
+                                                              after a fabric reset ends with OKAY
+the fabric half of the configuration crossing also cleared    ``resets`` and ``fabric_resets`` fail
+by the fabric reset
+either stage of the configuration request synchronizer       ``resets`` fails, ``XSTATUS.CFG_BUSY`` reads 1 two
+left out of the power-on reset                                fabric cycles after a power-on reset in test mode
+the frozen base RTL                                           nine runs fail, as listed under "Results"
+the APPLY of ``cyclic`` landed one cycle early                ``cyclic`` fails from the beat of cycle 86
+INVALID cleared one cycle early (at ``settle`` = 2)           every run passes (see "Not verified")
+the read-back answering while the core is in reset            every run passes (see "Not verified")
+============================================================= ====================================================
 
 Not verified
 ------------
@@ -327,16 +491,31 @@ Not verified
   a command, are only bounded by the window of the transfer. A design that
   samples one or two cycles off within that window passes, which is why two of
   the survivors remain.
+* For the same reason the length of INVALID is checked to a beat, not to a
+  cycle. The first flagged beat and the first moved beat bound the landing
+  cycle to two values, and INVALID that ends one cycle early looks exactly like
+  a landing one cycle later. That mutant passed every run.
+* A read-back that answers while the core is in reset would return a cleared
+  word with OKAY. The fabric's view of the reset asserts within three fabric
+  cycles and ends the read with ERROR before such an answer can cross back, so
+  no run has seen one, and the mutant that answers during the reset passed.
 * The ``INTEGRATOR`` and ``PHASE`` reads during the workload are checked for an
   OKAY response and known bits only. The model's values are compared after the
   case, in every run.
 * Gains and ``FREQ`` values other than the reset values appear in
   ``freq_apply`` alone: ``FREQ`` 0x275C_28F6 with the reset gains, and
   KP_SHIFT 15 with KI_SHIFT 10. Other gain settings are not compared with the
-  model.
-* The model has never run with correction on. The testbench forms the expected
-  corrected position from the model's uncorrected one and its own copy of the
-  table.
+  model. In ``fabric_resets`` the APPLY during the case carries the reset
+  gains, and the gains applied after the case act on a loop with no input, so
+  a gain applied in part would go unseen there. Only the two APPLY commands of
+  ``freq_apply``, each met by a fabric reset after its commit edge, show the
+  applied gains.
+* The preset value that lands is checked against the learned offset within the
+  spread of the model positions around the preset plus 2^17 LSB, so a preset
+  that lost only its low bits would pass.
+* The table index is checked only in ``cyclic``. In ``table_capture`` and
+  ``fabric_resets`` every entry of a table holds one word, so the settled
+  stream moves by that word wherever the table is read.
 * The design review asks for the integrator at full scale after a loss of
   signal (DR-7). The quiet tail of every case is a loss of signal, and in it
   the integrators hold, as the arithmetic says. Full scale is reached by the
@@ -346,3 +525,25 @@ Not verified
 * Only ``AXES`` = 3 is simulated.
 * The bench on the synthesized and final netlists (the sign-off gate
   simulation) was not part of the run above.
+
+Test plan for the lost-fringe flag
+----------------------------------
+
+The flag of the second late change is not built, so no run checks it. When it
+is, the model adds a case with a phase jump of one measurement channel (its
+optical phase moved by a given number of fringes from one sample on), and the
+bench a run that reads ``AXIS_STATUS`` and compares the stream with the model.
+
+================================================ =======================================================
+Stimulus                                         Required
+================================================ =======================================================
+a jump of 0.3 fringe at rest                     the axis's sticky bit set, and only that axis's
+a jump of -0.3 fringe at +2.2 m/s                the sticky bit set
+steady motion at +2.2 and -2.2 m/s, ramps of     the bit never set
+``workload``
+a jump of 0.2 fringe                             the bit not set
+================================================ =======================================================
+
+A test of one sample's step against a quarter fringe would miss the jumps of
+the first two rows, because the output filter spreads a one-sample jump over
+about 24 frames (:doc:`plan`, section "Datapath arithmetic").
