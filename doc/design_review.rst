@@ -57,7 +57,7 @@ part still waits for the two late changes.
        offset of 0.150 fringe that moves with the split frequency.
      - The axis's phase, integrator and residual pass an equal register stage.
      - Bit-exact bench run with the reference offset from 20 MHz.
-     - closed: bench run ``ref_offset``
+     - closed: case ``ref_offset`` of bench run ``cases``
    * - DR-5
      - high
      - After an odd number of applies, a fabric reset alone flipped the
@@ -70,7 +70,7 @@ part still waits for the two late changes.
      - Bench runs of each reset alone in mid-traffic after one and after two
        applies, a core reset during a read-back, and an access in the first cycle
        after each reset.
-     - closed: bench run ``resets``
+     - closed: bench run ``resets``; the fix is replaced by that of DR-17
    * - DR-6
      - high
      - The configuration crossing had no acknowledge. The core loads held data 15
@@ -91,7 +91,7 @@ part still waits for the two late changes.
        design, and the clamp only moves the threshold.
      - Bench run that drives an integrator to full scale without a wrap; the
        instance count of the loop clamp change.
-     - bench part closed (``full_scale``, ``freq_apply``); instance count open until the loop clamp change
+     - bench part closed (case ``full_scale`` of run ``cases``, run ``freq_apply``); instance count open until the loop clamp change
    * - DR-8
      - high
      - A 2 ns core reset cleared both copies together, so no mismatch showed and the
@@ -145,3 +145,100 @@ part still waits for the two late changes.
      - Routed slack of both recurrences at the slow corner in the run records; the
        timing of the loop clamp change.
      - base closed: routed slack in ``runs/route_first_layouts.rst``; loop clamp change open
+
+Second review
+-------------
+
+After the base design was signed off, the plan was read again against the
+requirements, and six more cases were worked through it. Each was checked on
+the design as it then stood with a directed test or a model study. Four of them
+held for the design too and were fixed in the RTL; one (DR-14) held for the
+plan but not for the design, which already had the fix; the last concerns the
+lost-fringe flag of the second late change, which is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-14
+     - high
+     - At 2.2 m/s the stage moves 16.5 nm a cycle. A strobe in the first and one
+       in the last cycle of a four-cycle frame latch the same position, so with a
+       fixed age their values would differ from the truth by up to 49.5 nm,
+       which the stage controller sees as jitter.
+     - None needed in the design: the age counts the cycles ``d`` since the
+       position was formed, 101 + 2d half cycles. The plan now says so.
+     - Model study ``age`` per strobe phase at +2.2 and -2.2 m/s; the bench
+       counts and compares strobe beats of all four phases in the cases
+       ``speed_pos`` and ``speed_neg`` of run ``cases``.
+     - closed
+   * - DR-15
+     - high
+     - A cyclic error of 3 nm once per fringe varies at 13.9 MHz at 2.2 m/s,
+       where the output filter already removes it by at least 40 dB. The table
+       correction was added after that filter and still applied the full 3 nm,
+       so the output was about 3 nm wrong, and partly over-corrected at middle
+       speeds.
+     - The table is read in every cycle at the accumulator's fringe phase, and
+       the correction is added to the output filter's input, so it passes the
+       same filter as the error it cancels.
+     - Model study ``cyclic`` at six speeds, before and after; bit-exact bench
+       case ``cyclic``.
+     - closed
+   * - DR-16
+     - high
+     - A preset cleared INVALID at once while the output filter still held
+       positions from before it. Half settled, the filter gave about half the
+       preset value, tens of millimetres off, on beats with ``tuser[1]`` = 0.
+     - Every preset sets INVALID, and it clears 512 cycles after the copies load.
+       The output position settles to within the filter's 4 LSB dead band at
+       most 288 cycles after a full-scale jump.
+     - Model study ``preset``; bench run ``preset`` checks every beat around a
+       preset, at speed, after a core reset and with a second preset.
+     - closed
+   * - DR-17
+     - high
+     - A fabric reset cleared the core half of the handshakes and returned held
+       data to defaults asynchronously, while the core could be in a landing
+       cycle, so a destination register could take some new bits and keep some
+       old ones. A core reset did the same to the AHB-Lite side.
+     - Held registers and the state of both crossings are reset only at power-on,
+       when both resets are asserted together. A reset of one domain alone
+       leaves the crossings as they are, the fabric sees the core reset through a
+       synchronous view, and the core acknowledges a read-back one cycle after
+       holding the answer, and only if still out of reset. This replaces the fix
+       of DR-5.
+     - Bench runs of fabric reset pulses swept against the core clock during an
+       APPLY and a PRESET, core resets during a read-back and a waiting write,
+       and an access in the first cycle after each reset.
+     - closed
+   * - DR-18
+     - medium
+     - After a fabric reset alone the register file shows correction off while
+       the core still reads the table. Had table writes been allowed on an idle
+       handshake, they would have been accepted and could collide with port B
+       reads in a macro without collision logic.
+     - Already in the design: acceptance needs the core's own CORR_STOPPED level,
+       synchronized and reset to "not stopped" in the fabric. The interface now
+       states that software must apply correction off again after a reset.
+     - Bench run ``resets``: ERROR after the fabric reset, writes accepted
+       after correction is applied off.
+     - closed
+   * - DR-19
+     - medium
+     - With the loop clamp, each loop term is held to 0.104 fringe, so the
+       oscillator step stays below 0.209 fringe and a flag on that step can never
+       fire. A 0.6 fringe jump of the input settles one fringe away, 158 nm off,
+       unflagged.
+     - The flag is to test the measured phase, residual included, and is specified
+       in the plan. The output filter spreads a one-sample jump over about 24
+       frames, so the flag needs a windowed measure and its history, which the
+       300 instances of that change cannot hold.
+     - Model study ``jump``; test-plan entry for the flag.
+     - open until the lost-fringe flag is built
