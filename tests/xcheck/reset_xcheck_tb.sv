@@ -260,45 +260,35 @@ module reset_xcheck_tb;
 
     // Power-on: both resets asserted together from the unknown start, released together or one after the other.
     // The pins start unknown, so that the first assertion is an edge, as at power-up.
+    phase = "both resets";
+    #1.3 core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #(RESET_TIME);
     case (scenario)
       "core_first": begin
-        phase = "both resets";
-        #1.3 core_rst_n = 1'b0;
-        fab_rst_n = 1'b0;
-        #(RESET_TIME);
         core_release();
         phase = "fabric reset";
         repeat (40) @(negedge core_clk);
         fab_release();
-        phase = "after both resets";
       end
       "fabric_first": begin
-        phase = "both resets";
-        #1.3 core_rst_n = 1'b0;
-        fab_rst_n = 1'b0;
-        #(RESET_TIME);
         fab_release();
         phase = "core reset";
         repeat (40) @(negedge core_clk);
         core_release();
-        phase = "after both resets";
       end
       "together": begin
-        phase = "both resets";
-        #1.3 core_rst_n = 1'b0;
-        fab_rst_n = 1'b0;
-        #(RESET_TIME);
         fork
           core_release();
           fab_release();
         join
-        phase = "after both resets";
       end
       default: begin
         $error("unknown scenario %s", scenario);
         $finish;
       end
     endcase
+    phase = "after both resets";
 
     // Traffic, then each reset alone in mid-traffic, each followed at once by an access
     repeat (20) @(negedge core_clk);
