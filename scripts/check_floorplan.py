@@ -197,8 +197,22 @@ class Checker:
         return self.clock_port(upstream, depth + 1) if upstream else None
 
     def gated_by_scan_enable(self, inst):
+        """True when pin B is scan_en itself, through buffers and an even number of inverters (repair builds both)."""
         net = self.design.net_of.get((inst, "B"))
-        return net is not None and self.source(net) == ("PIN", "scan_en")
+        inverted = False
+        for _ in range(100):
+            found = self.driver(net) if net is not None else None
+            if found is None:
+                return False
+            if found[0] == "PIN":
+                return found == ("PIN", "scan_en") and not inverted
+            master = self.design.components[found[0]][0]
+            if INVERTER.match(master):
+                inverted = not inverted
+            elif not BUFFER.match(master):
+                return False
+            net = self.design.net_of.get((found[0], "A"))
+        return False
 
     def scan_successors(self, net, seen=None, inverted=False):
         """Scan inputs and scan outputs that a net reaches through buffers, inverter pairs and the scan_en gates."""
