@@ -366,6 +366,14 @@ The routed design holds 1,090,926 um2 of standard cells without fill and
 decap, so its utilization is (1,090,926 + 452,103) / 3,220,867 = 47.9%, the
 core being 3,220,867 um2 once it is rounded to whole rows and sites.
 
+The outline was frozen with the RTL at these values. The RTL changes that
+followed the second review (DR-15 to DR-17 in :doc:`design_review`) added
+about 540 cells and 153 flops, and the settings keep the 387 rows
+(``outline_rows``), so the script now only reports the planned utilization,
+48.3% for 60,677 cells. The routed design holds 1,082,228 um2 of standard
+cells, which gives (1,082,228 + 452,103) / 3,220,867 = 47.6%
+(``runs/review2_layout.rst``).
+
 Utilization is the placed standard-cell area without fill and decap, plus the
 macro area, over the core area, measured on the routed design
 (``scripts/check_utilization.py``). The macro-free west column is about

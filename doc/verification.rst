@@ -476,7 +476,7 @@ the fabric's CORR_STOPPED synchronizer on the power-on reset  ``resets`` fails, 
                                                               after a fabric reset ends with OKAY
 the fabric half of the configuration crossing also cleared    ``resets`` and ``fabric_resets`` fail
 by the fabric reset
-either stage of the configuration request synchronizer       ``resets`` fails, ``XSTATUS.CFG_BUSY`` reads 1 two
+either stage of the configuration request synchronizer        ``resets`` fails, ``XSTATUS.CFG_BUSY`` reads 1 two
 left out of the power-on reset                                fabric cycles after a power-on reset in test mode
 the frozen base RTL                                           nine runs fail, as listed under "Results"
 the APPLY of ``cyclic`` landed one cycle early                ``cyclic`` fails from the beat of cycle 86

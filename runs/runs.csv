@@ -9,3 +9,6 @@ whole sign-off 1; 15% outline; layout of detailed route 4,0.021,0.000,0.101,39,0
 detailed route 5; 11% outline; flow extraction,0.230,0.000,0.095,37,0,1087330
 detailed route 6; SRAM ties of their own; sign-off timing,0.085,0.000,0.095,48,0,1090926
 whole sign-off 2; 11% outline; layout of detailed route 6,0.085,0.000,0.095,48,0,1090926
+detailed route 7; second-review RTL; working build; flow extraction,0.218,0.000,0.105,99,0,1100377
+detailed route 8; second-review RTL; clean checkout; flow extraction,0.190,0.000,0.108,153,0,1082228
+whole sign-off 3; make signoff in a clean checkout; layout of detailed route 8,0.087,0.000,0.095,153,0,1082228
