@@ -395,9 +395,9 @@ position reads that met a core reset                         3 ended with ERROR,
 ``COMMAND`` writes that waited at a core reset               2 of 3 ended with OKAY
 ============================================================ =========================================
 
-All twelve runs also pass in the four-state simulator on the same RTL and
-bench (``poppy sim`` with the SRAM models that the sign-off command builds,
-``+period_ns=7.5``), with the same beat and read counts and no warning.
+All twelve runs also pass in the four-state simulator of ``tools/sim.mk`` on
+the same RTL and bench (with the SRAM models that the sign-off command builds
+and ``+period_ns=7.5``), with the same beat and read counts and no warning.
 
 The same bench on the base RTL, as frozen before the changes of the second
 design review, passes
