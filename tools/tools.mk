@@ -1,6 +1,7 @@
 # Tool commands of the flow. flow/flow.mk names only these variables.
 
-SYNTHESIZE = gatesyn tools/synth.tcl
+# Each synthesis writes a record of its run beside its netlist, with the sha256 sum of every file that it read.
+SYNTHESIZE = gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl
 LAYOUT = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 RC_TCL ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/setRC.tcl
