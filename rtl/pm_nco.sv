@@ -24,23 +24,25 @@ module pm_nco (
   localparam logic signed [SUM_WIDTH-1:0] OVER_BIAS  = -SUM_WIDTH'(INTEG_LIMIT) - SUM_WIDTH'(1);
   localparam logic signed [SUM_WIDTH-1:0] UNDER_BIAS = SUM_WIDTH'(INTEG_LIMIT);
 
+  // The limit selects and the unlimited values stay as nets of their own, so that the loop
+  // clamp can retarget the limits by a patch of the routed layout that finds them by name.
   logic signed [31:0]          prop;
-  logic signed [31:0]          prop_shifted;
+  (* keep *) logic signed [31:0] prop_shifted;
   logic signed [31:0]          prop_threshold;
-  logic                        prop_over;
-  logic                        prop_under;
+  (* keep *) logic             prop_over;
+  (* keep *) logic             prop_under;
 
   logic signed [SUM_WIDTH-1:0] integ_wide;
   logic signed [SUM_WIDTH-1:0] integ_term;
-  logic signed [31:0]          integ_sum;
+  (* keep *) logic signed [31:0] integ_sum;
   logic [SUM_WIDTH-1:0]        over_save;
   logic [SUM_WIDTH-1:0]        over_carry;
   logic [SUM_WIDTH-1:0]        under_save;
   logic [SUM_WIDTH-1:0]        under_carry;
   logic [SUM_WIDTH-1:0]        over_total;
   logic [SUM_WIDTH-1:0]        under_total;
-  logic                        integ_over;
-  logic                        integ_under;
+  (* keep *) logic             integ_over;
+  (* keep *) logic             integ_under;
 
   logic [31:0]                 drive_save;
   logic [31:0]                 drive_carry;

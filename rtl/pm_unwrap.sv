@@ -37,6 +37,7 @@ module pm_unwrap (
   logic [5:0]         inject_bit;
   logic [39:0]        mask;
   logic               mismatch_now;
+  (* keep *) logic    sticky_clear;
   logic signed [39:0] acc_a;
   logic signed [39:0] acc_b;
   logic signed [39:0] a1;
@@ -140,11 +141,14 @@ module pm_unwrap (
   assign mask = inject_pending ? (40'd1 << inject_bit) : 40'd0;
   assign mismatch_now = acc_a != (acc_b ^ mask);
 
+  // The clear stays a net of its own, for the sticky flags that a later change adds beside this one.
+  assign sticky_clear = cmd_clear;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 1'b0;
     end else begin
-      mismatch <= (mismatch & ~cmd_clear) | mismatch_now;
+      mismatch <= (mismatch & ~sticky_clear) | mismatch_now;
     end
   end
 
