@@ -2,8 +2,8 @@
 
 lassign $argv out_dir sdc_file netlist_form
 set rtl_files [lrange $argv 3 end]
-set kit /opt/pdk/ihp-sg13g2/libs.ref
-set platform [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+set kit $env(KIT_DIR)
+set platform $env(PLATFORM_DIR)
 
 set_thread_count 8
 

@@ -4,7 +4,7 @@
 SYNTHESIZE = gatesyn --run-record $(@D)/synth.run.json tools/synth.tcl
 LAYOUT = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
-RC_TCL ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/setRC.tcl
+RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
 
 # Equivalence of the last netlist of the CI flow with the RTL
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the real build folder
