@@ -1,7 +1,6 @@
 # Scan shift and four-state reset checks on a gate netlist
 
 BUILD ?= build
-KIT ?= /opt/pdk/ihp-sg13g2/libs.ref
 
 include tools/sim.mk
 

@@ -1,7 +1,15 @@
 # Physical flow of atrium_pm through placement, and its CI checks
 
 BUILD ?= build
-KIT ?= /opt/pdk/ihp-sg13g2/libs.ref
+# Installed kit and platform
+# The kit is read from PDK_ROOT and the platform's LEF and extraction values from FLOW_HOME; the scripts take both
+# from the environment that make exports here.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export KIT_DIR = $(KIT)
+export PLATFORM_DIR
 FLOW_THREADS ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC = constraints/atrium_pm.func.sdc
@@ -20,7 +28,6 @@ PLACE_DIR = $(BUILD)/place
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
-PLATFORM_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 PLATFORM_LEF = $(PLATFORM_DIR)/lef
 SRAM_LEFS = $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 FLOW_COMMON = flow/settings.tcl flow/read_kit.tcl

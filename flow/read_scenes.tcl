@@ -2,8 +2,8 @@
 # Each mode is timed at both corners, so every repair sees setup at slow and hold at fast, in scan shift too.
 # The SRAMs' fast views are characterized at -55 C, the cells' at -40 C.
 
-set kit /opt/pdk/ihp-sg13g2/libs.ref
-set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+set kit $::env(KIT_DIR)
+set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
