@@ -9,6 +9,18 @@ read_verilog $::env(NETLIST)
 link_design atrium_pm
 read_sdc $::env(SDC_FUNC)
 
+# Nets that the late changes tap
+# The layout patches of the late changes find the loops' limit selects, the top bits of the unlimited values and the
+# sticky clear by name, so no repair may rename or rebuild these nets.
+set tapped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {u_nco\.(integ_over|integ_under|prop_over|prop_under|(integ_sum|prop_shifted)\\?\[(2[4-9]|3[01])\\?\])$|u_unwrap\.sticky_clear$} [$net getName]]} {
+    $net setDoNotTouch 1
+    incr tapped
+  }
+}
+puts "nets held for the late changes: $tapped"
+
 # Outline
 source $::env(OUTLINE_TCL)
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
@@ -166,6 +178,7 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 # Position copies
 # Regions go on after the swap, which makes the flops anew.
 source $::env(FLOW_DIR)/copy_regions.tcl
+source $::env(FLOW_DIR)/register_file_region.tcl
 
 # Power grid
 source $::env(FLOW_DIR)/pdn.tcl

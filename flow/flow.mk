@@ -64,7 +64,9 @@ route-timing: $(FINAL_DIR)/timing.rpt
 route-pictures: $(FINAL_DIR)/atrium_pm.png $(FINAL_DIR)/atrium_pm_small.png
 
 # Synthesis
-$(SYNTH_DIR)/atrium_pm.v: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+# The constraints source the sign-off's helper for the mean clock arrival, so its content is an input too.
+SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
+$(SYNTH_DIR)/atrium_pm.v: $(RTL) $(SDC_FUNC) $(SIGNOFF_SDC_HELPER) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(@D)
 	@$(unchanged) || { rm -rf $(@D)/stages; $(SYNTHESIZE) $(@D) $(SDC_FUNC) flat $(RTL) > $(@D)/synth.log 2>&1 && $(stamp) || $(failed); }
 
@@ -82,7 +84,7 @@ $(FLOORPLAN_DIR)/outline.tcl: $(SYNTH_DIR)/atrium_pm.v flow/size_outline.py flow
 		$(addprefix --lef ,$(SRAM_LEFS)) --settings flow/settings.tcl --tcl $@ --report $(@D)/outline.txt && $(stamp) || $(failed); }
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/atrium_pm.v $(FLOORPLAN_DIR)/outline.tcl $(SDC_FUNC) $(FLOW_COMMON) \
-		flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+		flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/copy_regions.tcl flow/register_file_region.tcl
 	@$(unchanged) || { STAGE_DIR=$(@D) NETLIST=$< OUTLINE_TCL=$(FLOORPLAN_DIR)/outline.tcl SDC_FUNC=$(SDC_FUNC) \
 		$(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 && $(stamp) || $(failed); }
 

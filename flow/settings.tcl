@@ -7,7 +7,9 @@ set core_margin 7.56
 set growth_allowance 1.11
 # The outline was frozen with the RTL at 387 rows: a core of 2,201.76 x 1,462.86 um in a die of 2,216.97 x 1,477.98 um.
 set outline_rows 387
-set strip_gap 10.0
+# The gap between a strip's two macros is a channel for routes across the strip, 40 tracks of Metal2 and Metal4.
+# At 10 um it was left one track short after the global route's repair.
+set strip_gap 19.2
 set macro_halo 30.0
 set pin_edge_depth 30.0
 set pin_edge_density 50
@@ -35,6 +37,9 @@ set copy_box 80.0
 set copy_gap 40.0
 set copy_distance 30.0
 set scan_chains_core 7
+# The register file's region in the north-west corner: its 438 registers take about a third of it
+set register_file_width 420.0
+set register_file_height 190.0
 
 # Clock tree
 # Every leaf is built with six sinks, two under the kit's fanout limit of 8, so that a flop added later finds room on

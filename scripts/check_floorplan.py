@@ -13,6 +13,7 @@ SOUTH = re.compile(r"^(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$")
 CLOCK_PORTS = {"core_clk", "fab_clk"}
 RESET_PORTS = {"core_rst_n", "fab_rst_n"}
 COPY = re.compile(r"g_axis\[(\d+)\]\.u_axis\.u_unwrap\.acc_([ab])\[")
+REGISTER_FILE = re.compile(r"^(u_regs|u_ahb)\.")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 PLAIN_FLOP = re.compile(r"^sg13g2_df\w+$")
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
@@ -414,6 +415,17 @@ class Checker:
         missing = set(domain) - covered
         self.report("chain coverage", not missing, f"{len(covered)} of {len(domain)} scan flops in chains, "
                     f"{len(first_stages)} synchronizer first stages found")
+
+        # Register file and AHB-Lite slave in the north-west corner of the west column
+        width, height = float(flow["register_file_width"]), float(flow["register_file_height"])
+        corner = (clx, cuy - height, clx + width, cuy)
+        registers = [box for name, (master, box, orient, status) in design.components.items()
+                     if REGISTER_FILE.match(name) and box]
+        outside = [box for box in registers if not (corner[0] - 0.01 <= box[0] and box[2] <= corner[2] + 0.01
+                                                     and corner[1] - 0.01 <= box[1] and box[3] <= corner[3] + 0.01)]
+        self.report("register file", registers and not outside,
+                    f"{len(registers) - len(outside)} of {len(registers)} register file cells in the north-west corner "
+                    f"({corner[0]:.1f} {corner[1]:.1f}) ({corner[2]:.1f} {corner[3]:.1f})")
 
         # Position copies: every flop of copy A at least the given distance from every flop of copy B
         distance = float(flow["copy_distance"])
