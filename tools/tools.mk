@@ -6,22 +6,23 @@ LAYOUT = laypnr -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
 
-# Equivalence of the last netlist of the CI flow with the RTL
+# Equivalence of a gate netlist with RTL
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the real build folder
 # with its inputs one folder below. scan_en is held at 0, which also holds the gated scan outputs at 0. Where the RTL
-# leaves an x (an index past the end of an array), the netlist may take any value there.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+# leaves an x (an index past the end of an array), the netlist may take any value there. The stages of a synthesis
+# guide the search.
 EQUIV_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-$(BUILD)/equiv/pass: $(BUILD)/place/place.v $(BUILD)/synth/atrium_pm.v $(RTL) tools/tools.mk
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+# $(1): working folder, $(2): netlist, $(3): RTL files, $(4): stages folder
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top atrium_pm -G AXES=3 $(addprefix --lib ,$(EQUIV_LIBS)) \
-		--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
-	cp $(BUILD)/place/place.v $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	golden_x=$$(grep -q '^x ' $(EQUIV_DIR)/in/findings.txt && echo dont_care || echo free); \
+		--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3)
+	cp $(2) $(1)/in/net.v
+	cp -r $(4) $(1)/in/stages
+	golden_x=$$(grep -q '^x ' $(1)/in/findings.txt && echo dont_care || echo free); \
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -41,6 +42,12 @@ $(BUILD)/equiv/pass: $(BUILD)/place/place.v $(BUILD)/synth/atrium_pm.v $(RTL) to
 		"threads: $(FLOW_THREADS)" \
 		"budget_wall_s: 900" \
 		"report_json: report.json" \
-		"log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+		"log_file: eqcheck.log" > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml
+endef
+
+# The last netlist of the CI flow against the RTL
+$(BUILD)/equiv/pass: $(BUILD)/place/place.v $(BUILD)/synth/atrium_pm.v $(RTL) tools/tools.mk
+	$(call equivalence,$(BUILD)/equiv,$(BUILD)/place/place.v,$(RTL),$(BUILD)/synth/stages)
 	touch $@
+
