@@ -19,7 +19,8 @@ set_max_delay [expr {7.5 - 0.25 - 2.2}] -to [get_pins -hierarchical {*u_nco.phas
 # scan_en is held by case analysis in both modes, which hides the slew of its buffer tree from the repair, and some
 # of its routes go round the strips. The functional mode lets it switch in this session alone.
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+source $::env(FLOW_DIR)/extraction.tcl
+repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
   -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -design_args [list -case_ports -cap_margin $cap_margin -slew_margin $slew_margin] \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]

@@ -127,7 +127,7 @@ $(ROUTE_DIR)/groute.guide: $(ROUTE_DIR)/groute.odb
 
 # Detailed routing runs on ROUTE_THREADS, which may exceed FLOW_THREADS when nothing else runs.
 ROUTE_THREADS ?= $(FLOW_THREADS)
-$(ROUTE_DIR)/droute.odb: $(ROUTE_DIR)/groute.odb $(ROUTE_DIR)/groute.guide $(SCENES_COMMON) flow/droute.tcl
+$(ROUTE_DIR)/droute.odb: $(ROUTE_DIR)/groute.odb $(ROUTE_DIR)/groute.guide $(SCENES_COMMON) flow/droute.tcl flow/extraction.tcl
 	@$(unchanged) || { STAGE_DIR=$(@D) GROUTE_DB=$< GUIDES=$(ROUTE_DIR)/groute.guide FLOW_THREADS=$(ROUTE_THREADS) $(SCENES_ENV) \
 		$(LAYOUT) flow/droute.tcl > $(@D)/droute.log 2>&1 && $(stamp) || $(failed); }
 
@@ -146,7 +146,7 @@ $(FINAL_DIR)/atrium_pm.gds: $(FINAL_DIR)/atrium_pm.def flow/gds.py $(KIT_GDS)
 	@tail -1 $(@D)/gds.log
 
 # Routed timing, and its parasitics for the clock check
-$(FINAL_DIR)/timing.rpt: $(FINAL_DIR)/atrium_pm.odb $(SCENES_COMMON) flow/report_routed.tcl
+$(FINAL_DIR)/timing.rpt: $(FINAL_DIR)/atrium_pm.odb $(SCENES_COMMON) flow/report_routed.tcl flow/extraction.tcl
 	@$(unchanged) || { STAGE_DIR=$(@D) FINAL_DB=$< $(SCENES_ENV) $(LAYOUT) flow/report_routed.tcl > $(@D)/timing.log 2>&1 && $(stamp) || $(failed); }
 	@sed -n '1,/^$$/p;/^channel/,/^$$/p' $@
 $(FINAL_DIR)/atrium_pm.spef: $(FINAL_DIR)/timing.rpt

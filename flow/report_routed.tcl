@@ -7,10 +7,30 @@ set database $::env(FINAL_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_scenes.tcl
 
-# The extraction reaches the timer only through its SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extraction reaches the timer only through its SPEF. Each corner reads it with its own capacitance unit, as
+# sign-off does: the slow corner with the maximum capacitance, the fast one with the minimum.
+source $::env(FLOW_DIR)/extraction.tcl
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/atrium_pm.spef
-read_spef $out/atrium_pm.spef
+foreach {corner factor} $corner_capacitance {
+  set nominal [open $out/atrium_pm.spef]
+  set scaled [open $out/atrium_pm_$corner.spef w]
+  set found 0
+  while {[gets $nominal line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $factor}] $unit"
+      set found 1
+      puts $scaled $line
+      break
+    }
+    puts $scaled $line
+  }
+  fcopy $nominal $scaled
+  close $nominal
+  close $scaled
+  if {!$found} { error "no capacitance unit in $out/atrium_pm.spef" }
+  foreach mode {func shift} { read_spef -corner ${mode}_$corner $out/atrium_pm_$corner.spef }
+}
 
 set report [open $out/timing.rpt w]
 set scenes {func_slow func_fast shift_slow shift_fast}
