@@ -6,6 +6,9 @@ BUILD ?= build
 include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/eco.mk
+include eco/layout.mk
+include tools/eco_equiv.mk
 
 .PHONY: cases cases-check bench signoff-function ci signoff
 

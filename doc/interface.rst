@@ -421,3 +421,66 @@ In scan shift, ``scan_en`` and ``test_mode`` are 1 and both resets are held
 inactive. Both clocks run at 25 MHz. Eight chains connect ``scan_in[i]`` to
 ``scan_out[i]``: chains 0 to 6 hold the ``core_clk`` flops and chain 7 the
 ``fab_clk`` flops. Every clock gate is open while ``scan_en`` is 1.
+
+Revision with the late changes
+------------------------------
+
+The two late changes are delivered as a second revision of the block, built
+from patches of the base RTL (``eco/``). The first adds the loop clamp, the
+second the lost-fringe flag on top of it. Everything above holds for that
+revision too, except for what this section states.
+
+Loop clamp
+~~~~~~~~~~
+
+The integrator and the proportional term of every channel, the reference
+included, saturate at 452,984,831 (0x1AFF_FFFF) upward and at -452,984,832
+(0xE500_0000) downward, in place of the full scale of the base. That is
+2.2254 m/s of Doppler either way, 1.15% above the word of 2.2 m/s, so
+``INTEGRATOR`` always reads within that range and a loss of signal can push
+an integrator to the clamp but never past it.
+
+Note that the integrator holds the Doppler frequency plus the offset of the
+split frequency from ``FREQ``. A split 0.1 MHz above ``FREQ`` takes 3,221,225
+of the 5,161,969 integrator LSB between the 2.2 m/s word and the clamp (the
+same as 15.8 mm/s). A split more than about 0.16 MHz above ``FREQ`` moves the
+integrator of an axis at +2.2 m/s onto the clamp, and one more than about
+0.14 MHz below it that of an axis at -2.2 m/s, where the mixer image makes
+the integrator ripple more. The loop then still follows, with the
+proportional term making up the rest at a static phase error, as in the case
+``full_scale`` at 0.002 cycle per sample above the clamp.
+
+Lost-fringe flag
+~~~~~~~~~~~~~~~~
+
+``AXIS_STATUS`` gains bit 4, LOST_FRINGE. Its reset value stays 0x0000_000A.
+
+====== ================= ====== =========== ===============================================================
+Offset Name              Kind   Reset       Fields
+====== ================= ====== =========== ===============================================================
+0x10   ``AXIS_STATUS``   core   0x0000_000A [0] MISMATCH, [1] INVALID, [2] FROZEN, [3] CORR_STOPPED, [4] LOST_FRINGE, [31:5] reserved, read 0
+====== ================= ====== =========== ===============================================================
+
+LOST_FRINGE is sticky, like MISMATCH.
+
+* It is set from cycle n + 1 on when the axis's per-cycle step of the relative
+  phase (``step`` in :doc:`plan`, section "Datapath arithmetic") lies above
+  +16,384 or below -16,384 in cycle n, that is more than a quarter fringe
+  either way.
+* ``COMMAND.CLEAR`` of the axis (bit 12 + k) clears it together with
+  MISMATCH. With the landing cycle L, LOST_FRINGE reads 0 from L + 1 unless
+  the step of cycle L itself exceeds a quarter fringe. A set in the same
+  cycle as a clear wins.
+* A core reset clears it, and a fabric reset leaves it alone.
+* It is read only in ``AXIS_STATUS``, through the read-back crossing, taken
+  in the core cycle in which the request arrives. It is not synchronized into
+  the fabric, so it is not in ``IRQ_STATUS``, never raises ``irq`` and does
+  not reach ``tuser[1]`` of the stream.
+
+The step is that of the two oscillator phases and leaves out the residual.
+Within the clamp, two loops can move their relative phase by at most
+905,969,663 plus twice 524,287 << KP_SHIFT per cycle, which is a step of
+15,872 with KP_SHIFT 7. So with the reset gains (and any KP_SHIFT of 7 or
+less) the flag is never set, whatever the input does. It can be set with
+KP_SHIFT 8 or more, and a phase jump of the input sets it only if the loop
+gains make the oscillators themselves jump that far.

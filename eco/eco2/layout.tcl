@@ -1,0 +1,186 @@
+# Lost-fringe flag, patched into the routed revision with the loop clamp
+# Each axis gets a sticky flop beside its mismatch flop, on the same clock leaf, reset and scan enable, set when the
+# per-cycle step exceeds a quarter fringe either way and cleared by the axis's CLEAR command. It is read back as bit 4
+# of the axis's status word: the bit joins the read-back holding register's input under the status word's select.
+
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+set out $::env(STAGE_DIR)
+set database $::env(START_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/read_scenes.tcl
+source $::env(ECO_DIR)/eco_lib.tcl
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+proc q_net {register} {
+  set net [[[eco_register $register] findITerm Q] getNet]
+  if {$net eq "NULL"} { eco_fail "$register drives nothing" }
+  return $net
+}
+
+# Read-back selector bits: sel[k] of the status word's address is fab_sel_held[k - 2]
+foreach {name bit} {sel2 0 sel6 4 sel7 5 sel8 6 sel9 7 sel12 10} {
+  set sel($name) [q_net "u_readback_cdc.fab_sel_held\\\[$bit\\\]"]
+}
+
+set axes {}
+foreach name [dict keys $eco_registers] {
+  if {[regexp {^g_axis\\\[(\d+)\\\]\.u_axis\.u_unwrap\.mismatch$} $name -> k]} { lappend axes $k }
+}
+set axes [lsort -integer $axes]
+if {[llength $axes] != 3} { eco_fail "found [llength $axes] axes, not 3" }
+
+# Sticky flags
+set chain_changes {}
+foreach k $axes {
+  set unwrap "g_axis\\\[$k\\\].u_axis.u_unwrap"
+  set tag "eco2_axis$k"
+  set mismatch [eco_register "$unwrap.mismatch"]
+  lassign [eco_location $mismatch] ax ay
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set s($bit) [q_net "$unwrap.step\\\[$bit\\\]"]
+  }
+  set clear [eco_net "$unwrap.sticky_clear"]
+
+  # Step above +16384: bit 15 clear, bit 14 set and any of bits 13 to 0 set
+  set low_a [eco_new_net "${tag}_low_a"]
+  set low_b [eco_new_net "${tag}_low_b"]
+  set low_c [eco_new_net "${tag}_low_c"]
+  set low_d [eco_new_net "${tag}_low_d"]
+  set low_any [eco_new_net "${tag}_low_any"]
+  set high_n [eco_new_net "${tag}_high_n"]
+  set above [eco_new_net "${tag}_above"]
+  set below [eco_new_net "${tag}_below"]
+  set held [eco_new_net "${tag}_held"]
+  set next [eco_new_net "${tag}_next"]
+  eco_cell "${tag}_c1" sg13g2_nor4_1 [list A $s(0) B $s(1) C $s(2) D $s(3) Y $low_a] $ax $ay
+  eco_cell "${tag}_c2" sg13g2_nor4_1 [list A $s(4) B $s(5) C $s(6) D $s(7) Y $low_b] $ax $ay
+  eco_cell "${tag}_c3" sg13g2_nor4_1 [list A $s(8) B $s(9) C $s(10) D $s(11) Y $low_c] $ax $ay
+  eco_cell "${tag}_c4" sg13g2_nor2_1 [list A $s(12) B $s(13) Y $low_d] $ax $ay
+  eco_cell "${tag}_c5" sg13g2_nand4_1 [list A $low_a B $low_b C $low_c D $low_d Y $low_any] $ax $ay
+  eco_cell "${tag}_c6" sg13g2_nand2_1 [list A $s(14) B $low_any Y $high_n] $ax $ay
+  eco_cell "${tag}_c7" sg13g2_nor2_1 [list A $high_n B $s(15) Y $above] $ax $ay
+
+  # Step below -16384: bit 15 set and bit 14 clear
+  eco_cell "${tag}_c8" sg13g2_nor2b_1 [list A $s(14) B_N $s(15) Y $below] $ax $ay
+
+  # The flop, with its set winning over a clear in the same cycle
+  set flag [eco_new_net "g_axis\\\[$k\\\].u_axis.u_unwrap.lost_fringe"]
+  eco_cell "${tag}_c9" sg13g2_nor2b_1 [list A $clear B_N $flag Y $held] $ax $ay
+  eco_cell "${tag}_c10" sg13g2_or3_1 [list A $above B $below C $held X $next] $ax $ay
+  set pins {}
+  foreach pin {CLK RESET_B SCE} { lappend pins $pin [[$mismatch findITerm $pin] getNet] }
+  set flop [eco_cell "g_axis\\\[$k\\\].u_axis.u_unwrap.lost_fringe\$_DFF_PP0_" [[$mismatch getMaster] getName] \
+    [concat $pins [list D $next Q $flag]] $ax $ay]
+  set lost($k) $flag
+
+  # Scan: the flop follows the mismatch flop in its chain
+  set mismatch_q [[$mismatch findITerm Q] getNet]
+  set next_scan ""
+  foreach iterm [$mismatch_q getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} { set next_scan $iterm; break }
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      foreach entry [eco_tree [[$inst findITerm X] getNet]] {
+        foreach load [[lindex $entry 0] getITerms] {
+          if {[[$load getMTerm] getName] eq "SCD"} { set next_scan $iterm }
+        }
+      }
+      if {$next_scan ne ""} break
+    }
+  }
+  if {$next_scan eq ""} { eco_fail "no scan successor of [$mismatch getName]" }
+  eco_connect [$flop findITerm SCD] $mismatch_q
+  eco_connect $next_scan $flag
+  lappend chain_changes [list [$mismatch getName] [$flop getName]]
+}
+
+# Status bit 4: the selected axis's flag under the status word's select
+set hold [eco_register "u_readback_cdc.hold_data\\\[4\\\]"]
+lassign [eco_location $hold] hx hy
+set tag eco2_status
+set word_a [eco_new_net "${tag}_word_a"]
+set word_b [eco_new_net "${tag}_word_b"]
+set pair [eco_new_net "${tag}_pair"]
+set third [eco_new_net "${tag}_third"]
+set chosen [eco_new_net "${tag}_chosen"]
+set bit [eco_new_net "${tag}_bit"]
+set d_new [eco_new_net "${tag}_d"]
+eco_cell "${tag}_c1" sg13g2_nor2_1 [list A $sel(sel12) B $sel(sel2) Y $word_a] $hx $hy
+eco_cell "${tag}_c2" sg13g2_nand2b_1 [list A_N $sel(sel9) B $sel(sel8) Y $word_b] $hx $hy
+eco_cell "${tag}_c3" sg13g2_mux2_1 [list A0 $lost(0) A1 $lost(1) S $sel(sel6) X $pair] $hx $hy
+eco_cell "${tag}_c4" sg13g2_nor2b_1 [list A $sel(sel6) B_N $lost(2) Y $third] $hx $hy
+eco_cell "${tag}_c5" sg13g2_mux2_1 [list A0 $pair A1 $third S $sel(sel7) X $chosen] $hx $hy
+eco_cell "${tag}_c6" sg13g2_and3_1 [list A $word_a B $word_b C $chosen X $bit] $hx $hy
+set d_pin [$hold findITerm D]
+set d_old [$d_pin getNet]
+eco_connect $d_pin $d_new
+eco_cell "${tag}_c7" sg13g2_or2_1 [list A $d_old B $bit X $d_new] $hx $hy
+
+global_connect
+puts [format "patch: %d cells added, 0 moved, 0 resized; %d fill cells taken out and %d put in; new cells within %.1f um of their anchors" \
+  [llength $eco_added] $eco_fill_removed $eco_fill_added $eco_farthest]
+
+eco_route $out
+global_connect
+check_placement -verbose
+
+drt::check_drc -output_file $out/drc.rpt
+set drc_report [open $out/drc.rpt]
+set violations [regexp -all {violation type} [read $drc_report]]
+close $drc_report
+set antennas [check_antennas -report_file $out/antenna.rpt]
+set wiring [check_wiring]
+puts "routed layout: router DRC violations $violations, antenna violations $antennas, wiring faults $wiring"
+
+set summary [open $out/patch.txt w]
+puts $summary "cells added [llength $eco_added]"
+puts $summary "cells moved 0"
+puts $summary "cells resized 0"
+puts $summary "nets rerouted [llength $eco_touched_nets]"
+puts $summary "fill cells taken out $eco_fill_removed"
+puts $summary "fill cells put in $eco_fill_added"
+foreach change $chain_changes { puts $summary "scan [join $change { -> }]" }
+foreach inst $eco_added { puts $summary "added [$inst getName] [[$inst getMaster] getName]" }
+close $summary
+
+# Chains of this revision: each new flop behind its mismatch flop
+set in [open $::env(START_CHAINS)]
+set lines [split [string trimright [read $in] "\n"] "\n"]
+close $in
+set inserted 0
+set chains {}
+foreach line $lines {
+  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock count]} {
+    lappend chains [list $index $clock]
+    set members($index) {}
+    set current $index
+    continue
+  }
+  set name [string trim $line]
+  lappend members($current) $name
+  foreach change $chain_changes {
+    if {$name eq [lindex $change 0]} {
+      lappend members($current) [lindex $change 1]
+      incr inserted
+    }
+  }
+}
+if {$inserted != [llength $chain_changes]} { eco_fail "placed $inserted of [llength $chain_changes] new flops in the chains" }
+set chain_file [open $out/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain index clock
+  puts $chain_file "chain $index $clock [llength $members($index)]"
+  foreach name $members($index) { puts $chain_file "  $name" }
+}
+close $chain_file
+
+write_db $out/atrium_pm.odb
+write_def $out/atrium_pm.def
+write_verilog $out/atrium_pm.v

@@ -1,0 +1,71 @@
+# Late changes on the layout: each is a scripted stage on the routed database of the revision before it, with its
+# synthesized RTL for equivalence, its GDS, routed timing and clock reports.
+
+ECO_LAYOUT_COMMON = $(SCENES_COMMON) eco/eco_lib.tcl
+ECO_ENV = ECO_DIR=eco $(SCENES_ENV)
+
+.PHONY: eco1 eco2 eco1-synth eco2-synth eco1-timing eco2-timing
+
+eco1: $(ECO1_DIR)/final/atrium_pm.gds $(ECO1_DIR)/final/timing.rpt
+eco2: $(ECO2_DIR)/final/atrium_pm.gds $(ECO2_DIR)/final/timing.rpt
+eco1-synth: $(ECO1_DIR)/synth/atrium_pm.v
+eco2-synth: $(ECO2_DIR)/synth/atrium_pm.v
+
+# Synthesis of each revision's RTL, the reference of its equivalence
+$(ECO1_DIR)/synth/atrium_pm.v: $(ECO1_DIR)/src.files $(RTL) $(ECO1_PATCHES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	@$(unchanged) || { rm -rf $(@D)/stages; $(SYNTHESIZE) $(@D) $(SDC_FUNC) flat $$(ls $(ECO1_DIR)/src/rtl/*.sv | sort) \
+		> $(@D)/synth.log 2>&1 && $(stamp) || $(failed); }
+
+$(ECO2_DIR)/synth/atrium_pm.v: $(ECO2_DIR)/src.files $(RTL) $(ECO1_PATCHES) $(ECO2_PATCHES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	@$(unchanged) || { rm -rf $(@D)/stages; $(SYNTHESIZE) $(@D) $(SDC_FUNC) flat $$(ls $(ECO2_DIR)/src/rtl/*.sv | sort) \
+		> $(@D)/synth.log 2>&1 && $(stamp) || $(failed); }
+
+# The patches: loop clamp on the base, lost-fringe flag on the loop clamp
+$(ECO1_DIR)/final/atrium_pm.def: $(FINAL_DIR)/atrium_pm.odb $(ECO_LAYOUT_COMMON) eco/eco1/layout.tcl
+	@mkdir -p $(@D)
+	@$(unchanged) || { STAGE_DIR=$(@D) START_DB=$< $(ECO_ENV) $(LAYOUT) eco/eco1/layout.tcl > $(@D)/layout.log 2>&1 \
+		&& $(stamp) || $(failed); }
+	@grep -E "^(patch|routed layout):" $(@D)/layout.log
+$(ECO1_DIR)/final/atrium_pm.odb $(ECO1_DIR)/final/atrium_pm.v: $(ECO1_DIR)/final/atrium_pm.def
+
+# The loop clamp adds no flop, so its chains are the base's.
+$(ECO1_DIR)/final/scan_chains.txt: $(PLACE_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_DIR)/final/atrium_pm.def: $(ECO1_DIR)/final/atrium_pm.odb $(ECO1_DIR)/final/scan_chains.txt $(ECO_LAYOUT_COMMON) \
+		eco/eco2/layout.tcl
+	@mkdir -p $(@D)
+	@$(unchanged) || { STAGE_DIR=$(@D) START_DB=$< START_CHAINS=$(ECO1_DIR)/final/scan_chains.txt $(ECO_ENV) $(LAYOUT) eco/eco2/layout.tcl > $(@D)/layout.log 2>&1 \
+		&& $(stamp) || $(failed); }
+	@grep -E "^(patch|routed layout):" $(@D)/layout.log
+$(ECO2_DIR)/final/atrium_pm.odb $(ECO2_DIR)/final/atrium_pm.v $(ECO2_DIR)/final/scan_chains.txt: $(ECO2_DIR)/final/atrium_pm.def
+
+# GDS, routed timing with its parasitics, and the clock reports of each revision
+define eco_views
+$(1)/final/atrium_pm.gds: $(1)/final/atrium_pm.def flow/gds.py $$(KIT_GDS)
+	@$$(unchanged) || { klayout -zz -r flow/gds.py -rd def_file=$$< -rd gds_file=$$@ -rd layer_map=$$(PLATFORM_DIR)/sg13g2.map \
+		-rd lef_files="$$(PLATFORM_LEF)/sg13g2_tech.lef $$(PLATFORM_LEF)/sg13g2_stdcell.lef $$(SRAM_LEFS)" -rd cell_gds="$$(KIT_GDS)" \
+		> $$(@D)/gds.log 2>&1 && $$(stamp) || $$(failed); }
+	@tail -1 $$(@D)/gds.log
+
+$(1)/final/timing.rpt: $(1)/final/atrium_pm.odb $$(SCENES_COMMON) flow/report_routed.tcl flow/extraction.tcl
+	@$$(unchanged) || { STAGE_DIR=$$(@D) FINAL_DB=$$< $$(SCENES_ENV) $$(LAYOUT) flow/report_routed.tcl > $$(@D)/timing.log 2>&1 \
+		&& $$(stamp) || $$(failed); }
+	@sed -n '1,/^$$$$/p;/^channel/,/^$$$$/p' $$@
+$(1)/final/atrium_pm.spef: $(1)/final/timing.rpt
+endef
+$(eval $(call eco_views,$(ECO1_DIR)))
+$(eval $(call eco_views,$(ECO2_DIR)))
+
+eco1-timing: $(ECO1_DIR)/final/timing.rpt
+eco2-timing: $(ECO2_DIR)/final/timing.rpt
+
+# Hand-off views of each revision
+$(eval $(call revision_views,$(ECO1_DIR)/final,$(ECO1_DIR)/views))
+$(eval $(call revision_views,$(ECO2_DIR)/final,$(ECO2_DIR)/views))
+.PHONY: eco1-views eco2-views
+eco1-views: $(call view_files,$(ECO1_DIR)/views)
+eco2-views: $(call view_files,$(ECO2_DIR)/views)
