@@ -165,8 +165,10 @@ summed over the three axes.
        behind a COMMAND that has not landed, with accesses during them and in
        the first fabric cycle after. A 0.3-cycle core reset after a preset.
        Core resets in test mode, one of them between two core edges after a
-       PRESET, and 24 power-on reset pulses in test mode
-     - 35,271
+       PRESET, and 24 power-on reset pulses in test mode. Core resets right
+       after the address phase of a position read, with ``XSTATUS.READ_BUSY``
+       read through the reset
+     - 35,793
      - DR-5, DR-8, DR-17, DR-18
    * - ``inject``
      - ``workload``
@@ -213,7 +215,8 @@ summed over the three axes.
      - two APPLY commands landed in the case's cycles, each met by a fabric
        reset after its commit edge, a ``FREQ`` other than the reset value, a
        step of the split frequency, and gains that drive every integrator and
-       proportional term into both limits
+       proportional term into both limits. After the case, capture reads
+       against FREEZE and RUN, and INVALID after a preset, both in known cycles
      - 6,858
      - DR-7, DR-17
    * - ``cyclic``
@@ -289,6 +292,45 @@ one preset, INVALID clear      6,161 to 6,162       6,166 to 6,670              
 With the base RTL, which cleared INVALID in cycle L + 1, the run fails in all
 three parts.
 
+Landing and arrival cycles after the case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everywhere else the bench knows the landing cycle of a command and the arrival
+cycle of a read only within the window of the transfer. After the case of
+``freq_apply`` it finds both to the cycle, with the clocks at the alignment
+described above. The loops are quiet then, so an APPLY of a new ``FREQ`` shows
+its landing cycle in ``PHASE``, and every other bit of the same ``COMMAND``
+lands in that cycle. A ``PHASE`` read shows its own arrival cycle. A read sent
+three fabric cycles after another at the same alignment arrives exactly eight
+core cycles later, so the bench repeats each read as a ``PHASE`` read a
+multiple of three fabric cycles later and takes the arrival cycle from it.
+This assumes that every read of the read-back crossing arrives the same number
+of cycles after it is sent, whatever it reads. The interface has one crossing
+for all of them and does not say otherwise.
+
+The run makes two checks with these cycles.
+
+* For each axis, a ``COMMAND`` carries an APPLY and a FREEZE of the axis, and
+  a read of one of the eight newest capture entries follows one or two fabric
+  cycles later, at each of the three alignments. A RUN follows in the same
+  way. A read that arrives after a FREEZE has landed must return the entry,
+  which must be the beat written 256 - i beats before the freeze, and a read
+  that arrives after a RUN has landed must end with ERROR. A read that arrives
+  in the landing cycle itself may get either answer. The run fails unless
+  every axis has a read of each kind that arrives one or two cycles after the
+  landing.
+* A ``COMMAND`` carries an APPLY and a PRESET of every axis. INVALID is then
+  set up to cycle D + 512, where D is the landing cycle, and only when D mod 4
+  = 1 does a beat (that of cycle D + 513) carry the last set cycle. The bench
+  tries the three alignments until one lands the preset in such a cycle, and
+  fails if none does. Every beat from cycle D + 3 to D + 600 must then carry
+  ``tuser[1]`` set up to the beat of cycle D + 513 and clear from D + 517.
+
+On the RTL of the run in "Results", every axis had, for FREEZE and RUN alike,
+three reads that arrived in the landing cycle, one two cycles after it and two
+three cycles after it. The preset landed in cycle 12,541 on the first try. In
+both simulators the figures were the same.
+
 Fabric resets against the configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -335,6 +377,15 @@ commands of both (a FREEZE and a PRESET each) must be dropped, so no axis
 freezes and INVALID of both preset axes is still set 700 cycles after the
 reset.
 
+Up to eight more core resets come 1 ns after the address phase of a
+``POSITION_LO`` read. When no rising core edge lies between the two, the core
+cannot have answered the read before the reset, and the interface has it
+answered once the core runs. ``XSTATUS.READ_BUSY`` must then read 1 in twelve
+reads during the reset and once more just before it ends, and must clear
+within 20 reads after the core leaves reset. The run stops after three such
+resets and fails with fewer. In the run of "Results" the first three
+qualified.
+
 Gate-level checks
 -----------------
 
@@ -365,14 +416,14 @@ reset-xcheck-bad``, 17 s).
 Results
 -------
 
-The bench figures below come from ``signoff run signoff/atrium_pm.toml --only
-lock,design,bench --out build/h_bench/bench``, run on 2026-12-20 at 04:58 UTC on
-the working tree of that time, 20 s in all.
+The figures below come from ``signoff run signoff/atrium_pm.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/mutants_after``, run on
+2026-12-20 at 09:12 UTC on the working tree of that time, 5 minutes in all.
 
 ====================== ============================================ ===================
 Check                  Result                                       Bar
 ====================== ============================================ ===================
-bench                  12 of 12 runs pass, 3.8 s of simulation      under 40 s
+bench                  12 of 12 runs pass, 4.2 s of simulation      under 40 s
 beat interval          4 cycles                                     4
 ====================== ============================================ ===================
 
@@ -392,26 +443,27 @@ fabric resets against APPLY and PRESET, seed 4               162: 36 before (non
 fabric resets against an APPLY of ``FREQ``, both seeds       96: 25 before (none landed), 2 within
                                                              0.5 ns (1 landed), 69 after (all landed)
 position reads that met a core reset                         3 ended with ERROR, 5 with OKAY
-``COMMAND`` writes that waited at a core reset               2 of 3 ended with OKAY
+``COMMAND`` writes that waited at a core reset               1 of 3 ended with OKAY
+core resets before the first core edge after a read          3 of 3 attempts
 ============================================================ =========================================
 
 All twelve runs also pass in the four-state simulator of ``tools/sim.mk`` on
 the same RTL and bench (with the SRAM models that the sign-off command builds
 and ``+period_ns=7.5``), with the same beat and read counts and no warning.
 
-The same bench on the base RTL, as frozen before the changes of the second
-design review, passes
+The bench as it stood before the checks of "Landing and arrival cycles after
+the case" and the ``READ_BUSY`` resets were added, on the base RTL as frozen
+before the changes of the second design review, passes
 ``workload``, ``cases`` and ``table_capture`` and fails the other nine runs.
 ``resets`` and ``freq_apply`` fail on held registers that a fabric reset
 returned to their defaults, and ``freq_apply`` also on an APPLY that a fabric
 reset after its commit edge dropped. ``inject``, ``config``, ``preset`` and
 ``fabric_resets`` fail on INVALID, which cleared at the preset, and
 ``fabric_resets`` then also on dropped commands. ``cyclic`` fails on the
-correction added after the output filter.
+correction added after the output filter. That comparison was not repeated
+with the present bench.
 
-Coverage and mutants come from ``signoff run signoff/atrium_pm.toml --only
-lock,design,bench,coverage,mutants -j 4 --out build/h_bench/function``, run on
-2026-12-20 at 04:59 UTC on the same tree, 5.5 minutes in all.
+Coverage and mutants come from the same run.
 
 ====================== ============================================ ===================
 Check                  Result                                       Bar
@@ -419,13 +471,13 @@ Check                  Result                                       Bar
 line coverage          985 of 985 lines (100%)                      90%
 branch coverage        542 of 542 branches (100%)                   90%
 mutants, all modules   28 of 30 caught (93.3%), 1 set aside         85%
-mutants, control       18 of 20 caught (90%)                        70%
+mutants, control       19 of 20 caught (95%)                        70%
 ====================== ============================================ ===================
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The first run of that command on the present RTL left six survivors. Two of
+The first mutant run on the RTL of the second design review left six survivors. Two of
 them were ``sync_meta`` and ``sync_out`` of the configuration request
 synchronizer left out of the power-on reset. In functional mode the power-on
 reset lasts two cycles of each clock, which flushes both flops, so only a
@@ -438,35 +490,46 @@ edges after each pulse. Both mutants are caught in the run above. (In the base
 RTL a core reset cleared the same flops, and a core reset in test mode caught
 them.)
 
-Four survivors remain. They are the same three kinds that survived on the base
-RTL, and we found no input at the ports that tells them from the design.
+The run before the present one (``signoff run signoff/atrium_pm.toml --only
+lock,design,bench,mutants -j 4 --out build/mutants_try``, 08:47 UTC on the
+same RTL) left four survivors of three kinds, 28 of 30 and 18 of 20 caught.
+The sign-off command refuses a bench that reaches inside the design, so none
+of them can be answered by an assertion on an internal signal, and every new
+check works at the ports. The capture read of axis 1 that decided in the two
+cycles before its arrival is now caught by the capture reads of
+``freq_apply`` (see "Landing and arrival cycles after the case"). Three
+survivors remain. The present bench was also run on hand-made copies of the
+RTL with these changes, and every run passed.
 
 ================================================ =======================================================================
-Mutant                                           Why no port-level test sees it
+Mutant                                           What was tried, and why it cannot see it
 ================================================ =======================================================================
 clock of axis 0's capture SRAM inverted          The SRAM then latches on the falling edge, half a cycle earlier, with
-                                                 inputs that flops set at the rising edge. Writes land at the same
-                                                 address with the same data. A read result is taken one cycle after the
-                                                 request, and the SRAM output holds between reads, so it is the same
-                                                 word. Two accesses in consecutive cycles would tell them apart, but
-                                                 beats are four cycles apart, reads come one per read-back transfer, and
-                                                 reads need the axis frozen while writes need it running.
-``arrive`` inverted in axis 1's capture read     The axis then reads the entry, and decides between data and ERROR, in
-request                                          the two cycles before the request arrives instead of in the arrival
-                                                 cycle. The answer differs only when a FREEZE or RUN lands within those
-                                                 two cycles. The interface leaves both the landing cycle and the
-                                                 arrival cycle open, so either answer conforms.
-``core_seen`` of the read-back crossing          The arrival then comes one cycle after the request reaches the core,
-inverted, at the flop and at its use in          so every register read-back samples its value one cycle later. A
-``core_arrive`` (two mutants)                    crossing one cycle slower conforms to the interface just as well, so
-                                                 no check written from it can fail.
+                                                 inputs that flops set at the rising edge, so it makes the same writes
+                                                 and reads in the same order. The capture reads of ``freq_apply`` put a
+                                                 read two cycles after a FREEZE and a RUN in known cycles, and pass with
+                                                 the clock of every capture SRAM inverted. The order changes only when
+                                                 a core reset falls between a falling and the next rising edge, and the
+                                                 extra write then lands in an entry that the interface leaves undefined
+                                                 after the reset.
+``core_seen`` of the read-back crossing          Every request then arrives one cycle later, so a read samples its
+inverted, at the flop and at its use in          register, or decides a capture read, one cycle later. The capture reads
+``core_arrive`` (two mutants)                    of ``freq_apply`` take the arrival cycle from a ``PHASE`` read through
+                                                 the same crossing, which is one cycle later as well. Arrival minus
+                                                 landing moves from 0, 2 and 3 to 1, 3 and 4 cycles, and every answer
+                                                 still fits the axis in its arrival cycle. The interface fixes neither
+                                                 cycle against the bus, so a crossing one cycle slower conforms. Only
+                                                 an arrival cycle stated in the interface would let a check fail.
 ================================================ =======================================================================
 
 Seen to fail on purpose
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each new check was run once on an input that must fail it, in a scratch copy
-of the RTL or the bench outside the repository.
+of the RTL or the bench outside the repository. The last four rows are
+copies of the RTL that passed every run of the bench as it stood before the
+checks of "Landing and arrival cycles after the case" and the ``READ_BUSY``
+resets were added. The first three of them now fail.
 
 ============================================================= ====================================================
 Input                                                         Result
@@ -480,25 +543,37 @@ either stage of the configuration request synchronizer        ``resets`` fails, 
 left out of the power-on reset                                fabric cycles after a power-on reset in test mode
 the frozen base RTL                                           nine runs fail, as listed under "Results"
 the APPLY of ``cyclic`` landed one cycle early                ``cyclic`` fails from the beat of cycle 86
-INVALID cleared one cycle early (at ``settle`` = 2)           every run passes (see "Not verified")
-the read-back answering while the core is in reset            every run passes (see "Not verified")
+INVALID cleared one cycle early (at ``settle`` = 2)           ``freq_apply`` fails, ``tuser[1]`` of the beat of
+                                                              cycle 13,054 is 0 on every axis
+the read-back answering while the core is in reset            ``resets`` fails, ``XSTATUS.READ_BUSY`` reads 0 in
+(``core_run`` set by the core reset)                          the first read into each of the three resets
+axis 1's capture read request on ``~arrive`` (the drawn       ``freq_apply`` fails, a read two cycles after a
+mutant)                                                       FREEZE ends with ERROR and one after a RUN with OKAY
+the clock of every capture SRAM inverted, ``core_seen``       every run passes (see "Mutant survivors")
+inverted at its flop, ``~core_seen`` in ``core_arrive``
 ============================================================= ====================================================
 
 Not verified
 ------------
 
-* The cycle in which a read-back samples its register, and the landing cycle of
-  a command, are only bounded by the window of the transfer. A design that
-  samples one or two cycles off within that window passes, which is why two of
-  the survivors remain.
-* For the same reason the length of INVALID is checked to a beat, not to a
-  cycle. The first flagged beat and the first moved beat bound the landing
-  cycle to two values, and INVALID that ends one cycle early looks exactly like
-  a landing one cycle later. That mutant passed every run.
+* Outside "Landing and arrival cycles after the case", the cycle in which a
+  read-back samples its register and the landing cycle of a command are only
+  bounded by the window of the transfer. Those checks fix the two cycles only
+  against each other, only at the clock alignment of ``freq_apply``, and on
+  the assumption that every read of the crossing takes the same time. A
+  crossing one cycle slower passes, which is why the two ``core_seen``
+  survivors remain.
+* The end of INVALID is checked to the cycle only after the case of
+  ``freq_apply``, for one preset of every axis. In ``preset`` and the other
+  runs it is checked to a beat. The start of INVALID is checked to the cycle
+  nowhere, because INVALID is still set from the core reset when that preset
+  lands.
 * A read-back that answers while the core is in reset would return a cleared
-  word with OKAY. The fabric's view of the reset asserts within three fabric
-  cycles and ends the read with ERROR before such an answer can cross back, so
-  no run has seen one, and the mutant that answers during the reset passed.
+  word with OKAY. The fabric's view of the reset ends the read with ERROR
+  before such an answer can cross back, so no run sees the word itself. The
+  ``resets`` run sees the early answer only through ``XSTATUS.READ_BUSY``, for
+  three reads whose request went out less than one core cycle before the
+  reset.
 * The ``INTEGRATOR`` and ``PHASE`` reads during the workload are checked for an
   OKAY response and known bits only. The model's values are compared after the
   case, in every run.
@@ -529,10 +604,10 @@ Not verified
 Test plan for the lost-fringe flag
 ----------------------------------
 
-The flag of the second late change is not built, so no run checks it. When it
-is, the model adds a case with a phase jump of one measurement channel (its
-optical phase moved by a given number of fringes from one sample on), and the
-bench a run that reads ``AXIS_STATUS`` and compares the stream with the model.
+We wrote this plan before the flag was built. The revision with the late
+changes builds the flag as the second change specifies it, on the per-cycle
+step, and section "Late changes" below gives what its runs found against
+this table.
 
 ================================================ =======================================================
 Stimulus                                         Required
@@ -547,3 +622,112 @@ a jump of 0.2 fringe                             the bit not set
 A test of one sample's step against a quarter fringe would miss the jumps of
 the first two rows, because the output filter spreads a one-sample jump over
 about 24 frames (:doc:`plan`, section "Datapath arithmetic").
+
+Late changes
+------------
+
+Each late change is checked on its own copy of the RTL, the model and the
+testbench, which ``make eco1-src`` and ``make eco2-src`` build in
+``build/eco1/src`` and ``build/eco2/src`` from the patches in ``eco/eco1`` and
+``eco/eco2`` (the second on top of the first). The copy's test cases are
+written again by its own model, and the build fails unless the cases that the
+change must leave alone come out bit for bit as before it: ``workload``,
+``speed_neg``, ``speed_zero``, ``speed_pos``, ``ref_offset`` and ``cyclic`` for
+the clamp, and ``full_scale``, ``clamp_motion`` and ``signal_loss`` as well for
+the flag. ``make eco1-bench`` and ``make eco2-bench`` run each bench as the
+sign-off does, with ``signoff/atrium_pm_eco1.toml`` and
+``signoff/atrium_pm_eco2.toml``. The sign-off command allows twelve runs, so
+the new cases play in ``cases`` after the five of the base. The model studies
+behind the cases are in ``runs/model_eco1_clamp.rst`` and
+``runs/model_eco2_flag.rst``.
+
+================ ============================================================ ==============================================
+Run              Loop clamp                                                   Lost-fringe flag, on top
+================ ============================================================ ==============================================
+every run        each ``INTEGRATOR`` read of the final checks (and of the     every ``AXIS_STATUS`` read: bits 31:5 read 0,
+                 case in ``workload`` and ``cases``) lies within the clamp    and LOST_FRINGE is the model's flag in one
+                 and moves from the last read of its channel by no more       cycle of the read's window
+                 than ``524,287 << KI_SHIFT`` per cycle, so a wrap of the
+                 sign shows even inside the clamp
+``cases``        adds ``clamp_motion`` and ``signal_loss``, reads one         adds ``phase_jumps``. Each case ends with a
+                 ``INTEGRATOR`` every round. ``full_scale`` now sweeps        read of every flag
+                 channel 3 to 0.002 cycle per sample above the clamp and
+                 must end with ``INTEGRATOR`` at 0x1AFF_FFFF
+``freq_apply``   the same stimulus. From cycle 5,102 the split step puts      a third APPLY, back to the reset gains, carries
+                 channel 3's integrator on the clamp, and the limit gains     a CLEAR of every axis and lands in cycle
+                 end the case with integrators at 0x1AFF_FFFF, 0x1AFF_FFFF    8,592, where axis 2 sets its flag and never
+                 and 0xE500_0000, which the final reads must show             again. Its flag must read 1 after the case,
+                                                                              axis 0's flag 0, ``irq`` low and
+                                                                              ``IRQ_STATUS`` without a mismatch
+================ ============================================================ ==============================================
+
+The new cases run 8,064 cycles each.
+
+================ ==========================================================================================
+Case             Content
+================ ==========================================================================================
+``clamp_motion`` phase jumps of +0.45 fringe at +2.2 m/s and -0.45 fringe at -2.2 m/s, which put the
+                 integrators of channels 1 and 2 on the clamp for 46 and 36 cycles, and a reversal from
+                 -2.2 to +2.2 m/s in 1,000 cycles (587 km/s2), the fastest that the loop follows
+``signal_loss``  the three measurement channels without signal (ADC noise only) for 500 cycles from cycle
+                 5,000, at +2.2, -2.2 and 0 m/s. The integrators of channels 1 and 2 stay on the clamp
+                 for 74 and 68 cycles, and every loop locks again
+``phase_jumps``  jumps of 0.3 fringe at cycle 4,500 and 0.6 fringe at cycle 6,000 on every axis, at rest,
+                 at +2.2 and at -2.2 m/s
+================ ==========================================================================================
+
+The generator refuses ``full_scale``, ``clamp_motion`` and ``signal_loss`` if
+the channels named above never reach the clamp, and ``freq_apply`` if its
+CLEAR does not meet a set that alone keeps one flag and does not clear
+another.
+
+Results of the late changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/atrium_pm_eco1.toml --only lock,design,bench -j 4 --out
+build/eco1/signoff_bench`` and the same for ``atrium_pm_eco2`` passed all
+twelve runs of each on 2026-12-20 at 09:21 UTC on the working tree of that
+time (5.1 s and 5.4 s of simulation, beat interval 4 cycles). In ``cases``
+410 ``INTEGRATOR`` reads (ECO1) and 369 LOST_FRINGE reads (ECO2) were judged. The base RTL of ``pm_nco`` on the ECO1
+bench fails ``full_scale``, ``clamp_motion``, ``signal_loss`` and
+``freq_apply`` on the velocity of the axis whose integrator meets the clamp,
+and passes ``speed_pos``.
+
+No run sees the flag set except ``freq_apply``. With the reset gains the loop
+cannot make a step of a quarter fringe (:doc:`interface`, section "Revision
+with the late changes"), so in ``phase_jumps``, ``signal_loss`` and the speed
+cases the flag stays 0, as the model says. Against the test plan above, the
+first two rows are therefore not met by the flag as specified, and the last
+two are. The largest steps in the cases were 0.122 fringe.
+
+Each new check was run once on an input that must fail it, in a scratch copy
+outside the repository.
+
+=================================================================== ==================================================
+Input                                                               Result
+=================================================================== ==================================================
+the base ``pm_nco`` in the ECO1 copy                                ``full_scale``, ``clamp_motion``, ``signal_loss``
+                                                                    and ``freq_apply`` fail
+the clamp compare of the integrator at ``>= 7'h1C``                 the same four runs fail
+the bench's clamp set to 400,000,000                                ``speed_pos`` fails, ``INTEGRATOR`` outside the
+                                                                    clamp
+the bench's slew bound built on an error limit of 1,000             ``speed_pos`` fails on the slew
+a clear that wins over a set in the same cycle                      ``freq_apply`` fails on the final read of axis 2
+a flag that is never set                                            ``freq_apply`` fails
+a model clamp of 0x1AAF_FFFF in ``make eco1-src``                   the build fails, ``workload`` differs
+a flag that also sets at exactly a quarter fringe                   every run passes (see below)
+=================================================================== ==================================================
+
+Not verified in the late changes:
+
+* A step of exactly 16,384 occurs in ``freq_apply`` only while the flag is
+  already set, so the boundary of the quarter-fringe compare is not checked.
+* LOST_FRINGE is compared with the model only while the channels hold the
+  case's configuration. Once the bench writes a ``FREQ`` or ``LOOP`` that the
+  case does not apply, the check stops until the next core reset, and a
+  CLEAR of the bench that the case does not carry stops it for an axis whose
+  model flag is ever set. Outside ``freq_apply`` the model's flags are 0.
+* No case shows the clamp keeping the loop out of false lock, because the
+  model study found no motion in which the clamp changes the outcome.
+* Only the RTL is simulated. Coverage, mutants and the gate-level runs of the
+  two revisions were not run.
