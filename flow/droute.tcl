@@ -16,6 +16,10 @@ detailed_route -output_drc $out/droute_drc.rpt -bottom_routing_layer $bottom_lay
 # Routed wires to far loads come out longer than their global routes, most of all on the reference phase, which
 # every axis reads. The loop reserve is bounded here as in the earlier repairs.
 set_max_delay [expr {7.5 - 0.25 - 2.2}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
+# The read-back holding register takes the lost-fringe flag as a new status bit, behind the selector's decode, so its
+# inputs from the fabric's selector keep 0.3 ns of the crossing's bound in reserve.
+set_max_delay [expr {7.5 - 0.3}] -ignore_clock_latency -from [get_clocks fab_clk] \
+  -to [get_pins -hierarchical {u_readback_cdc.hold_data*/D}]
 # scan_en is held by case analysis in both modes, which hides the slew of its buffer tree from the repair, and some
 # of its routes go round the strips. The functional mode lets it switch in this session alone.
 unset_case_analysis [get_ports scan_en]

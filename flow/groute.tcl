@@ -23,6 +23,10 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 # Routes between the bands and the north edge go round the SRAM strips, so they come out far longer than their
 # placement estimate.
 set_max_delay [expr {7.5 - 0.25 - 2.2}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
+# The read-back holding register takes the lost-fringe flag as a new status bit, behind the selector's decode, so its
+# inputs from the fabric's selector keep 0.3 ns of the crossing's bound in reserve.
+set_max_delay [expr {7.5 - 0.3}] -ignore_clock_latency -from [get_clocks fab_clk] \
+  -to [get_pins -hierarchical {u_readback_cdc.hold_data*/D}]
 # scan_en is held by case analysis, so its buffer tree is repaired only when asked for. Its routes between the bands
 # go round the strips too.
 global_route -start_incremental

@@ -24,8 +24,13 @@ proc q_net {register} {
 }
 
 # Read-back selector bits: sel[k] of the status word's address is fab_sel_held[k - 2]
+# Each is taken through a buffer beside its flop, so that the wires to the new logic do not load the selector's own
+# paths into the holding register.
 foreach {name bit} {sel2 0 sel6 4 sel7 5 sel8 6 sel9 7 sel12 10} {
-  set sel($name) [q_net "u_readback_cdc.fab_sel_held\\\[$bit\\\]"]
+  set register [eco_register "u_readback_cdc.fab_sel_held\\\[$bit\\\]"]
+  set sel($name) [eco_new_net "eco2_$name"]
+  eco_cell "eco2_${name}_buffer" sg13g2_buf_1 [list A [q_net "u_readback_cdc.fab_sel_held\\\[$bit\\\]"] X $sel($name)] \
+    {*}[eco_location $register]
 }
 
 set axes {}
