@@ -10,7 +10,7 @@ include eco/eco.mk
 include eco/layout.mk
 include tools/eco_equiv.mk
 
-.PHONY: cases cases-check bench signoff-function ci signoff
+.PHONY: cases cases-check bench signoff-function ci signoff release signoff-release signoff-base-checks
 
 # Test cases from the reference model
 cases:
@@ -34,11 +34,24 @@ ci:
 	@scripts/ci_steps.sh $(BUILD)/ci
 
 # Sign-off: the whole flow to GDS and the hand-off views, the sign-off command, and the project's own checks of the
-# targets that the command does not measure, on the final layout and netlist
+# targets that the command does not measure, on the final layout and netlist; then the same for both late changes
 FINAL_CHECKS = CHECK_DEF=$(BUILD)/final/atrium_pm.def CHECK_NETLIST=$(BUILD)/final/atrium_pm.v
 
-signoff: final gds route-timing views
-	$(MAKE) signoff-full
+# The three sign-off runs go side by side; each revision's own checks follow.
+signoff: final gds route-timing views eco1 eco2 eco1-views eco2-views eco1-equiv eco2-equiv
+	$(MAKE) -j3 signoff-full eco1-signoff-full eco2-signoff-full
+	$(MAKE) signoff-base-checks
+	$(MAKE) eco1-checks
+	$(MAKE) eco2-checks
+
+# The release bars, on the same builds: nothing may be open.
+release:
+	$(MAKE) -j3 signoff-release eco1-signoff-release eco2-signoff-release
+
+signoff-release: $(FINAL_DIR)/atrium_pm.def $(FINAL_DIR)/atrium_pm.gds $(SYNTH_DIR)/atrium_pm.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff_release
+
+signoff-base-checks:
 	$(MAKE) check-clocks check-clocks-bad
 	$(MAKE) check-utilization check-utilization-bad
 	$(MAKE) $(FINAL_CHECKS) check-floorplan check-floorplan-bad

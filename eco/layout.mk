@@ -69,3 +69,29 @@ $(eval $(call revision_views,$(ECO2_DIR)/final,$(ECO2_DIR)/views))
 .PHONY: eco1-views eco2-views
 eco1-views: $(call view_files,$(ECO1_DIR)/views)
 eco2-views: $(call view_files,$(ECO2_DIR)/views)
+
+# Sign-off of each revision: the sign-off command, then the own checks on its final layout and netlist
+.PHONY: eco1-signoff-full eco2-signoff-full
+eco1-signoff-full: $(ECO1_DIR)/final/atrium_pm.def $(ECO1_DIR)/final/atrium_pm.gds $(ECO1_DIR)/synth/atrium_pm.v eco1-src
+	signoff run signoff/atrium_pm_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff_full
+eco2-signoff-full: $(ECO2_DIR)/final/atrium_pm.def $(ECO2_DIR)/final/atrium_pm.gds $(ECO2_DIR)/synth/atrium_pm.v eco2-src
+	signoff run signoff/atrium_pm_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_DIR)/signoff_full
+
+# $(1): the revision's folder, $(2): flops that it added to each reserved clock leaf
+eco_checks = \
+	$(MAKE) CLOCK_DB=$(1)/final/atrium_pm.odb CLOCK_SPEF=$(1)/final/atrium_pm.spef CLOCK_ADDED_SINKS=$(2) check-clocks check-clocks-bad && \
+	$(MAKE) UTILIZATION_DEF=$(1)/final/atrium_pm.def check-utilization check-utilization-bad && \
+	$(MAKE) CHECK_DEF=$(1)/final/atrium_pm.def CHECK_NETLIST=$(1)/final/atrium_pm.v SCAN_CHAINS=$(1)/final/scan_chains.txt \
+		SCAN_DIR=$(1)/scan XCHECK_DIR=$(1)/xcheck RESET_DESIGN=$(1)/src/design.json RESET_RTL=$(1)/src.files \
+		RESET_DROP=$(1)/src/rtl/atrium_pm.sv:cnt check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+
+.PHONY: eco1-checks eco2-checks eco1-signoff-release eco2-signoff-release
+eco1-checks: eco1 $(ECO1_DIR)/final/scan_chains.txt eco1-src
+	$(call eco_checks,$(ECO1_DIR),0)
+eco2-checks: eco2 eco2-src
+	$(call eco_checks,$(ECO2_DIR),1)
+
+eco1-signoff-release: $(ECO1_DIR)/final/atrium_pm.def $(ECO1_DIR)/final/atrium_pm.gds $(ECO1_DIR)/synth/atrium_pm.v eco1-src
+	signoff run signoff/atrium_pm_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(ECO1_DIR)/signoff_release
+eco2-signoff-release: $(ECO2_DIR)/final/atrium_pm.def $(ECO2_DIR)/final/atrium_pm.gds $(ECO2_DIR)/synth/atrium_pm.v eco2-src
+	signoff run signoff/atrium_pm_eco2.toml -j $(SIGNOFF_JOBS) --release --out $(ECO2_DIR)/signoff_release

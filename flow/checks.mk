@@ -19,7 +19,10 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 SCAN_SHIFT = python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) --models $(SIM_MODELS) \
 	--simulate '$(SIMULATE)'
-RESET_XCHECK = python3 scripts/reset_xcheck.py --design design.json --models $(SIM_MODELS) --simulate '$(SIMULATE)'
+RESET_DESIGN ?= design.json
+RESET_RTL ?= $(RTL)
+RESET_DROP ?= rtl/atrium_pm.sv:cnt
+RESET_XCHECK = python3 scripts/reset_xcheck.py --design $(RESET_DESIGN) --models $(SIM_MODELS) --simulate '$(SIMULATE)'
 
 # Chain 3 is cut in the bad run, so it alone must fail.
 BROKEN_CHAIN = 3
@@ -38,13 +41,13 @@ scan-shift-bad: $(CHECK_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv scri
 	@test "$$(grep -c '^chain .*PASS$$' $(SCAN_DIR)/bad/scan_shift.txt)" = 7 || { echo "an intact chain failed"; exit 1; }
 	@echo "the scan shift rejects the broken chain, as it must"
 
-reset-xcheck: design.json $(RTL) $(CHECK_NETLIST) tests/xcheck/reset_xcheck_tb.sv scripts/reset_xcheck.py tools/sim.mk
+reset-xcheck: $(RESET_DESIGN) $(RESET_RTL) $(CHECK_NETLIST) tests/xcheck/reset_xcheck_tb.sv scripts/reset_xcheck.py tools/sim.mk
 	$(RESET_XCHECK) --netlist $(CHECK_NETLIST) --out $(XCHECK_DIR)/run
 
 # The bad run takes the reset from the frame counter, which then stays unknown and with it every pos_tvalid.
-reset-xcheck-bad: design.json $(RTL) tests/xcheck/reset_xcheck_tb.sv scripts/reset_xcheck.py tools/sim.mk
+reset-xcheck-bad: $(RESET_DESIGN) $(RESET_RTL) tests/xcheck/reset_xcheck_tb.sv scripts/reset_xcheck.py tools/sim.mk
 	@rm -rf $(XCHECK_DIR)/bad && mkdir -p $(XCHECK_DIR)
-	@if $(RESET_XCHECK) --drop-reset rtl/atrium_pm.sv:cnt --out $(XCHECK_DIR)/bad > $(XCHECK_DIR)/bad.log 2>&1; then \
+	@if $(RESET_XCHECK) --drop-reset $(RESET_DROP) --out $(XCHECK_DIR)/bad > $(XCHECK_DIR)/bad.log 2>&1; then \
 		cat $(XCHECK_DIR)/bad.log; echo "the reset check passed an RTL with a flop out of reset"; exit 1; fi
 	@cat $(XCHECK_DIR)/bad.log
 	@test "$$(grep -c '^rtl .* pos_tvalid .*FAIL' $(XCHECK_DIR)/bad/reset_xcheck.txt)" = 3 || \

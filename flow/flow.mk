@@ -157,6 +157,12 @@ $(FINAL_DIR)/atrium_pm.png: $(FINAL_DIR)/atrium_pm.def flow/picture.tcl
 $(FINAL_DIR)/atrium_pm_small.png: $(FINAL_DIR)/atrium_pm.def flow/picture.tcl
 	@$(unchanged) || { PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 $(PICTURE) flow/picture.tcl > $(@D)/picture_small.log 2>&1 && $(stamp) || $(failed); }
 
+# Picture of the routed layout's cells by unit, for the plan and the run records
+$(FINAL_DIR)/atrium_pm_units.png: $(FINAL_DIR)/atrium_pm.def scripts/placement_picture.py
+	@$(unchanged) || { python3 scripts/placement_picture.py $< $@ --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+		$(addprefix --lef ,$(SRAM_LEFS)) --legend $(@:.png=.txt) && $(stamp) || $(failed); }
+route-pictures: $(FINAL_DIR)/atrium_pm_units.png
+
 # Clock trees held to their leaf limits, at three corners
 # On the routed design they are timed on its extracted parasitics; give CLOCK_SPEF= for a placed one.
 CLOCK_DB ?= $(FINAL_DIR)/atrium_pm.odb
@@ -166,8 +172,10 @@ $(dir $(CLOCK_DB))clocks_%.txt: $(CLOCK_DB) $(CLOCK_SPEF) $(SDC_FUNC) flow/setti
 	@$(unchanged) || { CORNER=$* CLOCK_DB=$< CLOCK_REPORT=$@ SDC_FUNC=$(SDC_FUNC) RC_TCL=$(RC_TCL) \
 		$(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(LAYOUT) flow/report_clocks.tcl > $(@:.txt=.log) 2>&1 && $(stamp) || $(failed); }
 
+# A late change's revision may add CLOCK_ADDED_SINKS flops to each reserved leaf.
+CLOCK_ADDED_SINKS ?= 0
 check-clocks: $(CLOCK_REPORTS)
-	python3 scripts/check_clocks.py --settings flow/settings.tcl $(CLOCK_REPORTS)
+	python3 scripts/check_clocks.py --settings flow/settings.tcl --added-sinks $(CLOCK_ADDED_SINKS) $(CLOCK_REPORTS)
 
 # The check must fail on trees that break its limits: a reserved leaf with seven sinks, a clock net with nine.
 check-clocks-bad: $(CLOCK_REPORTS)
@@ -179,19 +187,21 @@ check-clocks-bad: $(CLOCK_REPORTS)
 # Utilization of the routed design as the plan defines it
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --settings flow/settings.tcl --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(addprefix --lef ,$(SRAM_LEFS))
-check-utilization: $(FINAL_DIR)/atrium_pm.def
+UTILIZATION_DEF ?= $(FINAL_DIR)/atrium_pm.def
+check-utilization: $(UTILIZATION_DEF)
 	$(UTILIZATION_CHECK) $<
 
 # The check must fail on a layout whose core has grown by a tenth in each direction.
-check-utilization-bad: $(FINAL_DIR)/atrium_pm.def
+check-utilization-bad: $(UTILIZATION_DEF)
 	python3 scripts/make_bad_utilization.py $< $(BUILD)/bad_utilization.def
 	@if $(UTILIZATION_CHECK) $(BUILD)/bad_utilization.def > $(BUILD)/bad_utilization.log; then \
 		echo "check_utilization passed a core that is too large"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/bad_utilization.log; echo "check_utilization rejects the bad layout, as it must"; fi
 
-# The whole sign-off on the final layout; it takes an hour or more
+# The whole sign-off on the final layout; three of them go side by side in make signoff.
+SIGNOFF_JOBS ?= 5
 signoff-full: $(FINAL_DIR)/atrium_pm.def $(FINAL_DIR)/atrium_pm.gds $(SYNTH_DIR)/atrium_pm.v
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full
 
 # Floorplan and scan targets held on a placed DEF
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(PLATFORM_LEF)/sg13g2_tech.lef \

@@ -64,10 +64,14 @@ class Report:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--added-sinks", type=int, default=0,
+                        help="flops that a late change may have added to each reserved leaf")
     parser.add_argument("reports", nargs="+", help="one clock report for each corner: slow, typ and fast")
     args = parser.parse_args()
     flow = settings(args.settings)
-    reserved_sinks = int(flow["reserved_leaf_sinks"])
+    reserved_sinks = int(flow["reserved_leaf_sinks"]) + args.added_sinks
+    if reserved_sinks > FANOUT_LIMIT:
+        sys.exit(f"{reserved_sinks} sinks on a reserved leaf exceed the fanout limit of {FANOUT_LIMIT}")
     reserved_slew = float(flow["reserved_leaf_slew"])
 
     failures = []

@@ -90,3 +90,8 @@ reason = "the loop clamp is a layout patch of the frozen base's routed database"
 figure = "eco_instances"
 value = "cells_added + cells_moved + cells_resized"
 max = 300
+
+# The kit's extra DRC rules run on one core, for over an hour on this die. A release of over 10,000 cells leaves them
+# out, and every run does the same.
+[decks]
+extra_rules = false

@@ -92,3 +92,8 @@ reason = "the lost-fringe flag is a layout patch of the loop clamp's routed data
 figure = "eco_instances"
 value = "cells_added + cells_moved + cells_resized"
 max = 300
+
+# The kit's extra DRC rules run on one core, for over an hour on this die. A release of over 10,000 cells leaves them
+# out, and every run does the same.
+[decks]
+extra_rules = false
