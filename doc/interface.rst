@@ -412,6 +412,20 @@ core's holding register are cleared only by the power-on reset, so both
 halves of a handshake stay in step through a reset of either domain alone. A
 fabric reset alone never reaches the core.
 
+A read of a core register or a capture entry sends its request at the fabric
+edge that takes its address phase. When an earlier request is still unanswered
+(``XSTATUS.READ_BUSY`` = 1), the request goes out instead at the first edge of
+the wait at which the crossing is idle. The request toggle passes a two-flop
+synchronizer on ``core_clk``, so the request arrives in the core cycle that
+begins at the second rising edge of ``core_clk`` after that fabric edge. When
+the first of those core edges follows the fabric edge by less than 2 ns at the
+pins, the synchronizer may miss it, and the request then arrives at the third
+edge. The 2 ns cover the flight of the toggle, the setup time of the first flop
+and the skew between the two clock trees. For example, a read whose address
+phase is taken 3 ns before a rising edge of ``core_clk`` arrives in the cycle
+that begins 10.5 ns after the fabric edge, and one taken 1 ns before a core
+edge arrives in the cycle that begins 8.5 ns or 16 ns after it.
+
 The strobe and the ADC data are synchronous to ``core_clk``.
 
 Test modes

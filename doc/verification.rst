@@ -142,7 +142,8 @@ summed over the three axes.
      - ``workload``
      - ID, BUILD, status and position reads, INTEGRATOR and PHASE reads, table
        writes read back with one wait state, freezes with capture read-back,
-       APPLY of the reset values, and the beat interval
+       APPLY of the reset values, and the beat interval. After the case, the
+       arrival cycle of 48 PHASE reads against the fabric edge that sent them
      - 15,048
      - DR-1, DR-2
    * - ``cases``
@@ -331,6 +332,32 @@ three reads that arrived in the landing cycle, one two cycles after it and two
 three cycles after it. The preset landed in cycle 12,541 on the first try. In
 both simulators the figures were the same.
 
+Arrival cycle against the fabric edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the case, ``workload`` checks the arrival window of the read-back
+crossing as :doc:`interface` states it in "Clock domain crossings". The fabric
+clock of that run is 20.07 ns, so its edges drift across the core cycle by
+0.07 ns per fabric cycle. We split the core period into 24 bins of 0.3125 ns by
+the time from a fabric edge to the next rising core edge. Each read is a single
+``PHASE`` read whose address phase is placed on the next fabric edge that falls
+in a bin still short of reads, first until every bin has one and then two. The
+crossing is idle at each of them, so the edge that takes the address phase
+launches the request. The value read gives the arrival cycle, as in the checks
+above, and the bench counts core edges from the launching edge to the start of
+that cycle. It must be the second, or the third when the fabric edge came less
+than 2 ns before the first. Edges within 0.1 ns of a core edge are left out,
+because their order in a zero-delay simulation is a race between the two
+clocks. The run also fails when no fabric edge for a bin that lacks a read
+comes within 400 fabric cycles, when the sweep runs out of the quiet tail, or
+when a read fits no cycle or more than one.
+
+On the RTL of the run in "Results", the 48 reads had their fabric edge 0.166 to
+7.306 ns before the next core edge, and every one arrived at the second core
+edge. Both simulators gave the same figures. A zero-delay simulation cannot
+miss an edge, so the branch of the window that allows the third edge is never
+exercised.
+
 Fabric resets against the configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -417,13 +444,13 @@ Results
 -------
 
 The figures below come from ``signoff run signoff/atrium_pm.toml --only
-lock,design,bench,coverage,mutants -j 4 --out build/mutants_after``, run on
-2026-12-20 at 09:12 UTC on the working tree of that time, 5 minutes in all.
+lock,design,bench,coverage,mutants -j 4 --out build/mutants_latency``, run on
+2026-12-20 at 09:38 UTC on the working tree of that time, 4 minutes 21 s in all.
 
 ====================== ============================================ ===================
 Check                  Result                                       Bar
 ====================== ============================================ ===================
-bench                  12 of 12 runs pass, 4.2 s of simulation      under 40 s
+bench                  12 of 12 runs pass, 4.8 s of simulation      under 40 s
 beat interval          4 cycles                                     4
 ====================== ============================================ ===================
 
@@ -470,8 +497,8 @@ Check                  Result                                       Bar
 ====================== ============================================ ===================
 line coverage          985 of 985 lines (100%)                      90%
 branch coverage        542 of 542 branches (100%)                   90%
-mutants, all modules   28 of 30 caught (93.3%), 1 set aside         85%
-mutants, control       19 of 20 caught (95%)                        70%
+mutants, all modules   29 of 30 caught (96.7%), 1 set aside         85%
+mutants, control       20 of 20 caught (100%)                       70%
 ====================== ============================================ ===================
 
 Mutant survivors
@@ -490,16 +517,23 @@ edges after each pulse. Both mutants are caught in the run above. (In the base
 RTL a core reset cleared the same flops, and a core reset in test mode caught
 them.)
 
-The run before the present one (``signoff run signoff/atrium_pm.toml --only
+An earlier run (``signoff run signoff/atrium_pm.toml --only
 lock,design,bench,mutants -j 4 --out build/mutants_try``, 08:47 UTC on the
 same RTL) left four survivors of three kinds, 28 of 30 and 18 of 20 caught.
 The sign-off command refuses a bench that reaches inside the design, so none
 of them can be answered by an assertion on an internal signal, and every new
 check works at the ports. The capture read of axis 1 that decided in the two
 cycles before its arrival is now caught by the capture reads of
-``freq_apply`` (see "Landing and arrival cycles after the case"). Three
-survivors remain. The present bench was also run on hand-made copies of the
-RTL with these changes, and every run passed.
+``freq_apply`` (see "Landing and arrival cycles after the case"). The two
+mutants that invert ``core_seen`` of the read-back crossing, at its flop and
+at its use in ``core_arrive``, make every request arrive one cycle later. They
+survived the next run as well (``--out build/mutants_after``, 09:12 UTC, 28 of
+30 and 19 of 20 caught), because the interface then fixed no arrival cycle
+against the bus. It now states the arrival window, and the arrival sweep of
+``workload`` (see "Arrival cycle against the fabric edge") catches both in the
+run above. One survivor remains. The present bench was also run on hand-made
+copies of the RTL with these changes, and only the copy with the SRAM clock
+inverted passed every run.
 
 ================================================ =======================================================================
 Mutant                                           What was tried, and why it cannot see it
@@ -512,24 +546,16 @@ clock of axis 0's capture SRAM inverted          The SRAM then latches on the fa
                                                  a core reset falls between a falling and the next rising edge, and the
                                                  extra write then lands in an entry that the interface leaves undefined
                                                  after the reset.
-``core_seen`` of the read-back crossing          Every request then arrives one cycle later, so a read samples its
-inverted, at the flop and at its use in          register, or decides a capture read, one cycle later. The capture reads
-``core_arrive`` (two mutants)                    of ``freq_apply`` take the arrival cycle from a ``PHASE`` read through
-                                                 the same crossing, which is one cycle later as well. Arrival minus
-                                                 landing moves from 0, 2 and 3 to 1, 3 and 4 cycles, and every answer
-                                                 still fits the axis in its arrival cycle. The interface fixes neither
-                                                 cycle against the bus, so a crossing one cycle slower conforms. Only
-                                                 an arrival cycle stated in the interface would let a check fail.
 ================================================ =======================================================================
 
 Seen to fail on purpose
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each new check was run once on an input that must fail it, in a scratch copy
-of the RTL or the bench outside the repository. The last four rows are
+of the RTL or the bench outside the repository. The last five rows are
 copies of the RTL that passed every run of the bench as it stood before the
-checks of "Landing and arrival cycles after the case" and the ``READ_BUSY``
-resets were added. The first three of them now fail.
+checks of "Landing and arrival cycles after the case", the ``READ_BUSY``
+resets and the arrival sweep were added. The first four of them now fail.
 
 ============================================================= ====================================================
 Input                                                         Result
@@ -549,20 +575,28 @@ the read-back answering while the core is in reset            ``resets`` fails, 
 (``core_run`` set by the core reset)                          the first read into each of the three resets
 axis 1's capture read request on ``~arrive`` (the drawn       ``freq_apply`` fails, a read two cycles after a
 mutant)                                                       FREEZE ends with ERROR and one after a RUN with OKAY
-the clock of every capture SRAM inverted, ``core_seen``       every run passes (see "Mutant survivors")
-inverted at its flop, ``~core_seen`` in ``core_arrive``
+``core_seen`` inverted at its flop, and ``core_seen`` in      ``workload`` fails in each copy, where 20 sweep reads
+place of ``~core_seen`` in ``core_arrive`` (two copies)       with the fabric edge 2.056 to 7.366 ns before the
+                                                              next core edge arrive at the third core edge, and
+                                                              the other eleven runs pass
+the clock of every capture SRAM inverted                      every run passes (see "Mutant survivors")
 ============================================================= ====================================================
 
 Not verified
 ------------
 
-* Outside "Landing and arrival cycles after the case", the cycle in which a
-  read-back samples its register and the landing cycle of a command are only
-  bounded by the window of the transfer. Those checks fix the two cycles only
-  against each other, only at the clock alignment of ``freq_apply``, and on
-  the assumption that every read of the crossing takes the same time. A
-  crossing one cycle slower passes, which is why the two ``core_seen``
-  survivors remain.
+* The arrival cycle of a read against its fabric edge is checked only in the
+  arrival sweep of ``workload``, for ``PHASE`` reads with the crossing idle, at
+  one fabric clock rate. Other core registers and capture reads are taken to
+  arrive in the same cycle, since they share the crossing. A zero-delay
+  simulation never misses a core edge, so arrivals at the third edge are
+  allowed but never seen. The 2 ns bound is not checked against the delays of
+  the routed design. A request that waits for an earlier one to be answered
+  is not timed.
+* The landing cycle of a command is fixed only against the arrival cycle of a
+  read, in "Landing and arrival cycles after the case", at the clock
+  alignments of ``freq_apply``. Elsewhere it is bounded by the window of the
+  transfer.
 * The end of INVALID is checked to the cycle only after the case of
   ``freq_apply``, for one preset of every axis. In ``preset`` and the other
   runs it is checked to a beat. The start of INVALID is checked to the cycle
