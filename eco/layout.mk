@@ -28,7 +28,7 @@ $(ECO1_DIR)/final/atrium_pm.def: $(FINAL_DIR)/atrium_pm.odb $(ECO_LAYOUT_COMMON)
 	@$(unchanged) || { STAGE_DIR=$(@D) START_DB=$< $(ECO_ENV) $(LAYOUT) eco/eco1/layout.tcl > $(@D)/layout.log 2>&1 \
 		&& $(stamp) || $(failed); }
 	@grep -E "^(patch|routed layout):" $(@D)/layout.log
-$(ECO1_DIR)/final/atrium_pm.odb $(ECO1_DIR)/final/atrium_pm.v: $(ECO1_DIR)/final/atrium_pm.def
+$(ECO1_DIR)/final/atrium_pm.odb $(ECO1_DIR)/final/atrium_pm.v: $(ECO1_DIR)/final/atrium_pm.def ;
 
 # The loop clamp adds no flop, so its chains are the base's.
 $(ECO1_DIR)/final/scan_chains.txt: $(PLACE_DIR)/scan_chains.txt
@@ -41,7 +41,7 @@ $(ECO2_DIR)/final/atrium_pm.def: $(ECO1_DIR)/final/atrium_pm.odb $(ECO1_DIR)/fin
 	@$(unchanged) || { STAGE_DIR=$(@D) START_DB=$< START_CHAINS=$(ECO1_DIR)/final/scan_chains.txt $(ECO_ENV) $(LAYOUT) eco/eco2/layout.tcl > $(@D)/layout.log 2>&1 \
 		&& $(stamp) || $(failed); }
 	@grep -E "^(patch|routed layout):" $(@D)/layout.log
-$(ECO2_DIR)/final/atrium_pm.odb $(ECO2_DIR)/final/atrium_pm.v $(ECO2_DIR)/final/scan_chains.txt: $(ECO2_DIR)/final/atrium_pm.def
+$(ECO2_DIR)/final/atrium_pm.odb $(ECO2_DIR)/final/atrium_pm.v $(ECO2_DIR)/final/scan_chains.txt: $(ECO2_DIR)/final/atrium_pm.def ;
 
 # GDS, routed timing with its parasitics, and the clock reports of each revision
 define eco_views
@@ -55,7 +55,7 @@ $(1)/final/timing.rpt: $(1)/final/atrium_pm.odb $$(SCENES_COMMON) flow/report_ro
 	@$$(unchanged) || { STAGE_DIR=$$(@D) FINAL_DB=$$< $$(SCENES_ENV) $$(LAYOUT) flow/report_routed.tcl > $$(@D)/timing.log 2>&1 \
 		&& $$(stamp) || $$(failed); }
 	@sed -n '1,/^$$$$/p;/^channel/,/^$$$$/p' $$@
-$(1)/final/atrium_pm.spef: $(1)/final/timing.rpt
+$(1)/final/atrium_pm.spef: $(1)/final/timing.rpt ;
 endef
 $(eval $(call eco_views,$(ECO1_DIR)))
 $(eval $(call eco_views,$(ECO2_DIR)))

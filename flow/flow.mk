@@ -94,12 +94,12 @@ $(PLACE_DIR)/gplace.odb: $(FLOORPLAN_DIR)/floorplan.odb $(SDC_FUNC) $(FLOW_COMMO
 	@mkdir -p $(@D)
 	@$(unchanged) || { STAGE_DIR=$(@D) FLOORPLAN_DB=$< SDC_FUNC=$(SDC_FUNC) RC_TCL=$(RC_TCL) \
 		$(LAYOUT) flow/gplace.tcl > $(@D)/gplace.log 2>&1 && $(stamp) || $(failed); }
-$(PLACE_DIR)/gplace.def $(PLACE_DIR)/gplace.v: $(PLACE_DIR)/gplace.odb
+$(PLACE_DIR)/gplace.def $(PLACE_DIR)/gplace.v: $(PLACE_DIR)/gplace.odb ;
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/gplace.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl
 	@$(unchanged) || { STAGE_DIR=$(@D) GPLACE_DB=$< SDC_FUNC=$(SDC_FUNC) RC_TCL=$(RC_TCL) \
 		$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 && $(stamp) || $(failed); }
-$(PLACE_DIR)/place.def $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb
+$(PLACE_DIR)/place.def $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb ;
 
 $(PLACE_DIR)/timing.rpt: $(PLACE_DIR)/place.odb $(SDC_FUNC) flow/read_kit.tcl flow/report_timing.tcl
 	@$(unchanged) || { STAGE_DIR=$(@D) PLACE_DB=$< SDC_FUNC=$(SDC_FUNC) RC_TCL=$(RC_TCL) \
@@ -123,7 +123,7 @@ $(ROUTE_DIR)/groute.odb: $(CTS_DIR)/cts.odb $(SCENES_COMMON) flow/groute.tcl
 	@mkdir -p $(@D)
 	@$(unchanged) || { STAGE_DIR=$(@D) CTS_DB=$< $(SCENES_ENV) $(LAYOUT) flow/groute.tcl > $(@D)/groute.log 2>&1 && $(stamp) || $(failed); }
 	@grep -E "^(global route|after repair)" $(@D)/groute.log
-$(ROUTE_DIR)/groute.guide: $(ROUTE_DIR)/groute.odb
+$(ROUTE_DIR)/groute.guide: $(ROUTE_DIR)/groute.odb ;
 
 # Detailed routing runs on ROUTE_THREADS, which may exceed FLOW_THREADS when nothing else runs.
 ROUTE_THREADS ?= $(FLOW_THREADS)
@@ -136,7 +136,7 @@ $(FINAL_DIR)/atrium_pm.def: $(ROUTE_DIR)/droute.odb $(SCENES_COMMON) flow/final.
 	@mkdir -p $(@D)
 	@$(unchanged) || { STAGE_DIR=$(@D) DROUTE_DB=$< $(SCENES_ENV) $(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 && $(stamp) || $(failed); }
 	@grep "^routed layout" $(@D)/final.log
-$(FINAL_DIR)/atrium_pm.odb $(FINAL_DIR)/atrium_pm.v: $(FINAL_DIR)/atrium_pm.def
+$(FINAL_DIR)/atrium_pm.odb $(FINAL_DIR)/atrium_pm.v: $(FINAL_DIR)/atrium_pm.def ;
 
 # GDS: the final DEF with the kit's cell and SRAM layouts, merged by KLayout
 $(FINAL_DIR)/atrium_pm.gds: $(FINAL_DIR)/atrium_pm.def flow/gds.py $(KIT_GDS)
@@ -149,7 +149,7 @@ $(FINAL_DIR)/atrium_pm.gds: $(FINAL_DIR)/atrium_pm.def flow/gds.py $(KIT_GDS)
 $(FINAL_DIR)/timing.rpt: $(FINAL_DIR)/atrium_pm.odb $(SCENES_COMMON) flow/report_routed.tcl flow/extraction.tcl
 	@$(unchanged) || { STAGE_DIR=$(@D) FINAL_DB=$< $(SCENES_ENV) $(LAYOUT) flow/report_routed.tcl > $(@D)/timing.log 2>&1 && $(stamp) || $(failed); }
 	@sed -n '1,/^$$/p;/^channel/,/^$$/p' $@
-$(FINAL_DIR)/atrium_pm.spef: $(FINAL_DIR)/timing.rpt
+$(FINAL_DIR)/atrium_pm.spef: $(FINAL_DIR)/timing.rpt ;
 
 # Pictures of the routed layout, for the README and a larger one
 $(FINAL_DIR)/atrium_pm.png: $(FINAL_DIR)/atrium_pm.def flow/picture.tcl

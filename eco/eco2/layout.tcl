@@ -50,7 +50,14 @@ foreach k $axes {
   for {set bit 0} {$bit < 16} {incr bit} {
     set s($bit) [q_net "$unwrap.step\\\[$bit\\\]"]
   }
-  set clear [eco_net "$unwrap.sticky_clear"]
+  # The step's compare sits beside the step register, the sticky flop beside the mismatch flop.
+  lassign [eco_location [eco_register "$unwrap.step\\\[15\\\]"]] sx sy
+
+  # The clear is taken through a buffer beside its driver, so that the wire to the new flop does not load the
+  # mismatch flop's own clear.
+  set clear_net [eco_net "$unwrap.sticky_clear"]
+  set clear [eco_new_net "${tag}_clear"]
+  eco_cell "${tag}_clear_buffer" sg13g2_buf_1 [list A $clear_net X $clear] {*}[eco_location [[eco_driver $clear_net] getInst]]
 
   # Step above +16384: bit 15 clear, bit 14 set and any of bits 13 to 0 set
   set low_a [eco_new_net "${tag}_low_a"]
@@ -63,16 +70,16 @@ foreach k $axes {
   set below [eco_new_net "${tag}_below"]
   set held [eco_new_net "${tag}_held"]
   set next [eco_new_net "${tag}_next"]
-  eco_cell "${tag}_c1" sg13g2_nor4_1 [list A $s(0) B $s(1) C $s(2) D $s(3) Y $low_a] $ax $ay
-  eco_cell "${tag}_c2" sg13g2_nor4_1 [list A $s(4) B $s(5) C $s(6) D $s(7) Y $low_b] $ax $ay
-  eco_cell "${tag}_c3" sg13g2_nor4_1 [list A $s(8) B $s(9) C $s(10) D $s(11) Y $low_c] $ax $ay
-  eco_cell "${tag}_c4" sg13g2_nor2_1 [list A $s(12) B $s(13) Y $low_d] $ax $ay
-  eco_cell "${tag}_c5" sg13g2_nand4_1 [list A $low_a B $low_b C $low_c D $low_d Y $low_any] $ax $ay
-  eco_cell "${tag}_c6" sg13g2_nand2_1 [list A $s(14) B $low_any Y $high_n] $ax $ay
-  eco_cell "${tag}_c7" sg13g2_nor2_1 [list A $high_n B $s(15) Y $above] $ax $ay
+  eco_cell "${tag}_c1" sg13g2_nor4_1 [list A $s(0) B $s(1) C $s(2) D $s(3) Y $low_a] $sx $sy
+  eco_cell "${tag}_c2" sg13g2_nor4_1 [list A $s(4) B $s(5) C $s(6) D $s(7) Y $low_b] $sx $sy
+  eco_cell "${tag}_c3" sg13g2_nor4_1 [list A $s(8) B $s(9) C $s(10) D $s(11) Y $low_c] $sx $sy
+  eco_cell "${tag}_c4" sg13g2_nor2_1 [list A $s(12) B $s(13) Y $low_d] $sx $sy
+  eco_cell "${tag}_c5" sg13g2_nand4_1 [list A $low_a B $low_b C $low_c D $low_d Y $low_any] $sx $sy
+  eco_cell "${tag}_c6" sg13g2_nand2_1 [list A $s(14) B $low_any Y $high_n] $sx $sy
+  eco_cell "${tag}_c7" sg13g2_nor2_1 [list A $high_n B $s(15) Y $above] $sx $sy
 
   # Step below -16384: bit 15 set and bit 14 clear
-  eco_cell "${tag}_c8" sg13g2_nor2b_1 [list A $s(14) B_N $s(15) Y $below] $ax $ay
+  eco_cell "${tag}_c8" sg13g2_nor2b_1 [list A $s(14) B_N $s(15) Y $below] $sx $sy
 
   # The flop, with its set winning over a clear in the same cycle
   set flag [eco_new_net "g_axis\\\[$k\\\].u_axis.u_unwrap.lost_fringe"]
