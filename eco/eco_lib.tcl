@@ -152,19 +152,39 @@ proc eco_tree {root} {
   return $found
 }
 
-# A net of the tree with the given polarity, the one with the fewest loads
-proc eco_tree_net {root parity} {
+# A net of the tree with the given polarity that can take one more load within the kit's fanout limit of 8, the one
+# with the fewest loads. Where every such net is full, a new inverter hangs on a net of the other polarity.
+proc eco_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc eco_tree_net {root parity {tag ""}} {
   set best ""
+  set other ""
   foreach entry [eco_tree $root] {
     lassign $entry net net_parity
-    if {$net_parity != $parity} continue
-    set loads [llength [$net getITerms]]
-    if {$best eq "" || $loads < $best_loads} {
-      set best $net
-      set best_loads $loads
+    set loads [eco_sinks $net]
+    if {$loads >= 8} continue
+    if {$net_parity == $parity} {
+      if {$best eq "" || $loads < $best_loads} {
+        set best $net
+        set best_loads $loads
+      }
+    } elseif {$other eq "" || $loads < $other_loads} {
+      set other $net
+      set other_loads $loads
     }
   }
-  return $best
+  if {$best ne "" || $tag eq ""} { return $best }
+  if {$other eq ""} { eco_fail "no net of [$root getName]'s tree has room for a load" }
+  set net [eco_new_net "${tag}_net"]
+  set driver [eco_driver $other]
+  eco_cell "${tag}_inv" sg13g2_inv_2 [list A $other Y $net] {*}[eco_location [$driver getInst]]
+  return $net
 }
 
 # The cell that computes a register's D input, behind any buffers that hold repair put there

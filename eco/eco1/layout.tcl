@@ -84,11 +84,7 @@ foreach prefix $loops {
         if {$trace eq ""} continue
         lassign $trace root parity
         set other [expr {$root eq $over ? $under : $over}]
-        set net [eco_tree_net $other $parity]
-        if {$net eq ""} {
-          set net [eco_new_net "${tag}_bit${bit}_[[$iterm getMTerm] getName]"]
-          eco_cell "${tag}_bit${bit}_inv" sg13g2_inv_1 [list A $other Y $net] {*}[eco_location $mux]
-        }
+        set net [eco_tree_net $other $parity "${tag}_bit${bit}_[[$iterm getMTerm] getName]"]
         eco_connect $iterm $net
       }
     }
@@ -97,8 +93,7 @@ foreach prefix $loops {
     set flop [eco_register "$prefix.$register\\\[0\\\]"]
     set d_pin [$flop findITerm D]
     set d_old [$d_pin getNet]
-    set not_under [eco_tree_net $under 1]
-    if {$not_under eq ""} { eco_fail "no inverted lower select in $prefix $register" }
+    set not_under [eco_tree_net $under 1 "${tag}_bit0_select"]
     set d_new [eco_new_net "${tag}_bit0"]
     eco_connect $d_pin $d_new
     eco_cell "${tag}_bit0_and" sg13g2_and2_1 [list A $d_old B $not_under X $d_new] {*}[eco_location $flop]
