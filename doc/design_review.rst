@@ -91,7 +91,7 @@ part still waits for the two late changes.
        design, and the clamp only moves the threshold.
      - Bench run that drives an integrator to full scale without a wrap; the
        instance count of the loop clamp change.
-     - bench part closed (case ``full_scale`` of run ``cases``, run ``freq_apply``); instance count open until the loop clamp change
+     - closed: bench part by case ``full_scale`` of run ``cases`` and run ``freq_apply``; the loop clamp's layout patch adds 97 cells and moves and resizes none (``runs/release_1_0.rst``)
    * - DR-8
      - high
      - A 2 ns core reset cleared both copies together, so no mismatch showed and the
@@ -120,7 +120,7 @@ part still waits for the two late changes.
        most six sinks with slew margin.
      - The clock check script's list of those leaves after the tree; the
        electrical check of both change runs.
-     - tree part closed: ``make check-clocks``; change runs open
+     - closed: ``make check-clocks`` on the base; the lost-fringe flag's three flops join the mismatch flops' leaves (7 sinks), and both change runs pass the clock check and the sign-off ``electrical`` check (``runs/release_1_0.rst``)
    * - DR-11
      - medium
      - The planned core gave 16.9 um2 a cell, but 4,500 to 6,000 scan flops at
@@ -144,7 +144,7 @@ part still waits for the two late changes.
        reserve is 2.2 ns.
      - Routed slack of both recurrences at the slow corner in the run records; the
        timing of the loop clamp change.
-     - base closed: routed slack in ``runs/route_first_layouts.rst``; loop clamp change open
+     - closed: with the loop clamp the integrator recurrence keeps 0.810 ns (2.522 ns in the base) and the phase recurrence 2.841 ns (unchanged), worst of the four loops at the slow corner (``runs/release_1_0.rst``)
 
 Second review
 -------------
@@ -241,4 +241,4 @@ lost-fringe flag of the second late change, which is not built yet.
        frames, so the flag needs a windowed measure and its history, which the
        300 instances of that change cannot hold.
      - Model study ``jump``; test-plan entry for the flag.
-     - open until the lost-fringe flag is built
+     - open: the flag is built as the specification states it, on the per-cycle step, and within the clamp that step cannot pass a quarter fringe at the reset gains (at most 15,872 of 16,384 with KP_SHIFT 7); no tested event set it (``runs/model_eco2_flag.rst``)

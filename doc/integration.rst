@@ -16,14 +16,43 @@ are on the north edge. The test ports are on the south edge. Signal pins are on
 Metal3 (west and east) and Metal4 (north and south). The block routes signals
 on Metal1 to Metal5 and draws nothing on TopMetal2, which belongs to the chip.
 
+Revisions
+---------
+
+The block is handed over in two revisions with the same outline, pins, clock
+tree and power grid. The base is the frozen design. The revision with the late
+changes adds the loop clamp and the lost-fringe flag as patches of the base's
+routed layout (``eco/``), with 137 added cells and 3 of them flops (run record
+``runs/release_1_0.rst``). Nothing changes at the ports. In the registers,
+``INTEGRATOR`` of every channel reads within -452,984,832 and 452,984,831 (the
+clamp at 2.2254 m/s), and ``AXIS_STATUS`` gains the sticky bit 4, LOST_FRINGE,
+which raises no interrupt (:doc:`interface`, section "Revision with the late
+changes"). The views of each revision are built by ``make`` in
+``build/views`` (base) and ``build/eco2/views`` (both changes), and the
+revision with the loop clamp alone in ``build/eco1/views``.
+
 Power
 -----
 
 The supply pins are the vertical TopMetal1 straps of the block's grid
-(``VDD`` and ``VSS``), across the whole height of the block. The chip joins them
-from TopMetal2. The block's static drop is measured from those pins and is held
-to the specification's 3% per rail. The chip's own grid drop comes on top of
-it, so the chip must budget its grid to the block's pins separately.
+(``VDD`` and ``VSS``), 2.2 um wide at a pitch of 75.6 um, across the whole
+height of the block. The chip joins every one of them from TopMetal2. The
+block's static drop is measured with every TopMetal1 pin shape fed along its
+whole length, and came to 0.10% in its sign-off runs. Of the specification's 3%
+per rail we take 0.5% for the block, from its TopMetal1 pins to the cells, and
+leave 2.5% to the chip's grid and bumps down to those pins. The difference
+between 0.10% and 0.5% is room for the chip's feed points, which reach each
+strap only where a TopMetal2 strap crosses it. That room was not measured with
+the chip's real feed points, so the chip's own drop analysis must include the
+block's straps and hold the sum at 3%.
+
+Fill
+----
+
+The block is handed over with filler cells in every gap of its rows and
+without metal fill. The chip's fill step fills the block's area with the rest
+of the die, and density is checked on the chip's GDS, not in the block's
+sign-off (whose DRC runs without the density rules).
 
 Clocks and resets
 -----------------
@@ -55,6 +84,12 @@ The exact outcomes are given in :doc:`interface`, section "Resets".
 
 Timing budgets
 --------------
+
+The hand-off constraints (``atrium_pm.func.sdc`` and ``atrium_pm.shift.sdc``
+among the views) stand alone: every port budget below is a plain number,
+counted from the clock pin of one register of the routed layout whose clock
+arrives at the mean of the block's registers (``-reference_pin``), and the
+file sources nothing else.
 
 Every budget counts from the mean arrival of the clock at the block's
 registers, so the chip's clock tree must balance the block's clock pins with

@@ -516,3 +516,20 @@ the data-age extrapolation turns it into the 1.39 nm peak above. A short
 low-pass on the velocity before the extrapolation should remove most of this
 at the cost of some lag under acceleration. We have not tried it in the model,
 which follows the plan as written.
+
+Late changes
+------------
+
+The model of each late change is a patch in ``eco/`` that ``make eco1-src`` and
+``make eco2-src`` apply to a copy under ``build/``, and the cases of the
+patched copy are generated there. Every case that a change leaves alone must
+come out byte-identical to the base's, and the copy's build fails otherwise.
+The loop clamp adds the cases ``clamp_motion`` (a phase jump at full speed
+that drives the integrators into the clamp) and ``signal_loss`` (the ADC
+amplitude at zero for some hundred samples, then back), and changes
+``full_scale`` and ``freq_apply``, whose integrators now end on the clamp. The
+studies ``clamp`` and ``flag`` of the patched ``model/studies.py`` give the
+figures in ``runs/model_eco1_clamp.rst`` and ``runs/model_eco2_flag.rst``. Of
+30 motions tried, none made the base loop lose lock while the clamped loop
+held, and with the reset gains the per-cycle step never reaches a quarter
+fringe, so the flag stays clear in every event tried.

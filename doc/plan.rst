@@ -331,14 +331,35 @@ registers near the west edge to its stream pins on the east edge. The band's
 correction and capture SRAMs form one strip along its north side, flush with the
 east core edge, the two-port macro west of the single-port one, both in R0 so
 that their pins on the south edge face the back end below them. The top band's
-strip is flush with the north edge. A strip is 1,214 um wide and 137 um tall.
+strip is flush with the north edge. A strip is 1,223 um wide and 137 um tall.
 
-The SRAMs block Metal1 to Metal4 over their whole area, so no signal crosses a
-strip from north to south. Every north-south route passes the macro-free column
-west of the strips. That column holds the reference channel at mid height, the
-register file and the AHB-Lite slave in its north corner and the strobe register
-near its pin. The channels beside and under the strips congest first, so their
-placement density is limited from the first placement (see ``flow/README.rst``).
+The SRAMs block Metal1 to Metal4 over their whole area. North-south routes
+pass the macro-free column west of the strips, or the 19.2 um channel between
+the two macros of a strip (40 tracks each of Metal2 and Metal4), which carries
+the capture words of the band above to the read-back logic below. The column
+holds the reference channel at mid height, the register file and the AHB-Lite
+slave in its north-west corner, under their pins, and the strobe register near
+its pin. A region of 420 x 190 um in that corner holds the register file's
+registers, and their logic follows them. The channels beside and under the
+strips congest first, so their placement density is limited from the first
+placement (see ``flow/README.rst``).
+
+.. figure:: images/placed_units.png
+   :width: 100%
+
+   Cells of the routed base by unit (``make route-pictures``, run record
+   ``runs/review3_layout.rst``): each band's channel front end (green),
+   loop (yellow), arctangent (purple) and back end (orange), axis 0 darkest,
+   position copies A (red) and B (blue), the reference channel (cyan), the
+   register file (magenta), the crossings (slate) and the SRAMs (grey). A gate
+   takes the unit of the cells that it drives.
+
+The picture shows what placement made of the bands. Each band's back end lies
+under its strip, with its two position copies side by side beneath the
+correction table. The loops of axes 0 and 1 are drawn towards the middle of
+the column, where each axis's phase meets the reference's, so each loop spans
+more of the column than its band; the one-cycle recurrences still keep 2.5 ns
+at the slow corner.
 
 Outline
 ^^^^^^^
@@ -377,7 +398,7 @@ cells, which gives (1,082,228 + 452,103) / 3,220,867 = 47.6%
 Utilization is the placed standard-cell area without fill and decap, plus the
 macro area, over the core area, measured on the routed design
 (``scripts/check_utilization.py``). The macro-free west column is about
-990 um wide, wider than the 700 to 800 um first planned, because the design
+978 um wide, wider than the 700 to 800 um first planned, because the design
 synthesizes to about 60,000 cells rather than the 43,000 estimated.
 
 Power grid
