@@ -1,15 +1,45 @@
 name,figure,value
 atrium_pm,bench_position_interval_cycles,4
-atrium_pm,cell_area_um2,1.08223e+06
+atrium_pm,cell_area_um2,1.09893e+06
 atrium_pm,core_area_um2,3.22087e+06
 atrium_pm,die_area_um2,3.27664e+06
-atrium_pm,excepted_endpoints,2056
+atrium_pm,excepted_endpoints,2054
 atrium_pm,exceptions,16
-atrium_pm,hold_slack_ns,0.095413
+atrium_pm,hold_slack_ns,0.103585
 atrium_pm,max_delays_ns,7.5
 atrium_pm,period_ns,7.5
-atrium_pm,power_mw,94.9533
-atrium_pm,setup_slack_ns,0.087169
-atrium_pm,synth_cells,60679
-atrium_pm,timed_endpoints,38549
-atrium_pm,wire_length_um,4.03723e+06
+atrium_pm,power_mw,94.2349
+atrium_pm,setup_slack_ns,0.146561
+atrium_pm,synth_cells,60807
+atrium_pm,timed_endpoints,38548
+atrium_pm,wire_length_um,4.0284e+06
+atrium_pm_eco1,bench_position_interval_cycles,4
+atrium_pm_eco1,cell_area_um2,1.09997e+06
+atrium_pm_eco1,core_area_um2,3.22087e+06
+atrium_pm_eco1,die_area_um2,3.27664e+06
+atrium_pm_eco1,eco_instances,99
+atrium_pm_eco1,excepted_endpoints,2054
+atrium_pm_eco1,exceptions,16
+atrium_pm_eco1,hold_slack_ns,0.103585
+atrium_pm_eco1,max_delays_ns,7.5
+atrium_pm_eco1,period_ns,7.5
+atrium_pm_eco1,power_mw,94.2926
+atrium_pm_eco1,setup_slack_ns,0.146558
+atrium_pm_eco1,synth_cells,61482
+atrium_pm_eco1,timed_endpoints,38548
+atrium_pm_eco1,wire_length_um,4.03584e+06
+atrium_pm_eco2,bench_position_interval_cycles,4
+atrium_pm_eco2,cell_area_um2,1.1006e+06
+atrium_pm_eco2,core_area_um2,3.22087e+06
+atrium_pm_eco2,die_area_um2,3.27664e+06
+atrium_pm_eco2,eco_instances,49
+atrium_pm_eco2,excepted_endpoints,2066
+atrium_pm_eco2,exceptions,16
+atrium_pm_eco2,hold_slack_ns,0.103334
+atrium_pm_eco2,max_delays_ns,7.5
+atrium_pm_eco2,period_ns,7.5
+atrium_pm_eco2,power_mw,94.2735
+atrium_pm_eco2,setup_slack_ns,0.145955
+atrium_pm_eco2,synth_cells,61611
+atrium_pm_eco2,timed_endpoints,38563
+atrium_pm_eco2,wire_length_um,4.04825e+06
