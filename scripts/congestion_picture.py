@@ -26,20 +26,8 @@ def main():
         sys.exit(f"{args.report}: read {len(items)} of {text.count('violation type')} entries")
     sizes = picture.read_lef_sizes(args.lef)
     die, cells, _ = picture.read_def(args.def_file)
-    scale = args.width / (die[2] - die[0])
-    width = args.width
-    height = int(round((die[3] - die[1]) * scale))
-    pixels = bytearray(picture.BACKGROUND * (width * height))
-
-    def fill(x0, y0, x1, y1, colour):
-        px0 = max(0, int((x0 - die[0]) * scale))
-        px1 = min(width, max(px0 + 2, int((x1 - die[0]) * scale)))
-        py0 = max(0, int((die[3] - y1) * scale))
-        py1 = min(height, max(py0 + 2, int((die[3] - y0) * scale)))
-        line = bytes(colour) * (px1 - px0)
-        for row in range(py0, py1):
-            start = (row * width + px0) * 3
-            pixels[start:start + len(line)] = line
+    canvas = picture.Canvas(die, args.width, least=2)
+    fill = canvas.fill
 
     for name, master, x, y, orient in cells:
         if master.startswith("RM_") and master in sizes:
@@ -56,7 +44,7 @@ def main():
         else:
             colour = (230, 200, 0)
         fill(float(x0) - 3, float(y0) - 3, float(x1) + 3, float(y1) + 3, colour)
-    picture.write_png(args.png, width, height, pixels)
+    canvas.write(args.png)
     print(f"{args.png}: {len(items)} edges listed, {over} tracks over the adjusted capacity")
 
 

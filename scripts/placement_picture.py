@@ -141,6 +141,32 @@ def unit_of(name):
     return None, OTHER
 
 
+class Canvas:
+    """Pixels over the die, north up; a rectangle in um is drawn at least the given number of pixels wide."""
+
+    def __init__(self, die, width, least=1):
+        self.die = die
+        self.scale = width / (die[2] - die[0])
+        self.width = width
+        self.height = int(round((die[3] - die[1]) * self.scale))
+        self.least = least
+        self.pixels = bytearray(BACKGROUND * (self.width * self.height))
+
+    def fill(self, x0, y0, x1, y1, colour):
+        die, scale = self.die, self.scale
+        px0 = max(0, int((x0 - die[0]) * scale))
+        px1 = min(self.width, max(px0 + self.least, int((x1 - die[0]) * scale)))
+        py0 = max(0, int((die[3] - y1) * scale))
+        py1 = min(self.height, max(py0 + self.least, int((die[3] - y0) * scale)))
+        line = bytes(colour) * (px1 - px0)
+        for row in range(py0, py1):
+            start = (row * self.width + px0) * 3
+            self.pixels[start:start + len(line)] = line
+
+    def write(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
 
@@ -166,20 +192,8 @@ def main():
     die, cells, nets = read_def(args.def_file)
     if not cells:
         sys.exit("no placed components in " + args.def_file)
-    scale = args.width / (die[2] - die[0])
-    width = args.width
-    height = int(round((die[3] - die[1]) * scale))
-    pixels = bytearray(BACKGROUND * (width * height))
-
-    def fill(x0, y0, x1, y1, colour):
-        px0 = max(0, int((x0 - die[0]) * scale))
-        px1 = min(width, max(px0 + 1, int((x1 - die[0]) * scale)))
-        py0 = max(0, int((die[3] - y1) * scale))
-        py1 = min(height, max(py0 + 1, int((die[3] - y0) * scale)))
-        line = bytes(colour) * (px1 - px0)
-        for row in range(py0, py1):
-            start = (row * width + px0) * 3
-            pixels[start:start + len(line)] = line
+    canvas = Canvas(die, args.width)
+    fill = canvas.fill
 
     labels = {}
     colour_of = {}
@@ -215,7 +229,7 @@ def main():
     # Unassigned cells first, so that the units stay visible on top
     for _, x, y, w, h, colour in sorted(drawn, key=lambda item: item[0]):
         fill(x, y, x + w, y + h, colour)
-    write_png(args.png, width, height, pixels)
+    canvas.write(args.png)
 
     if args.legend:
         with open(args.legend, "w") as out:
