@@ -12,3 +12,15 @@ whole sign-off 2; 11% outline; layout of detailed route 6,0.085,0.000,0.095,48,0
 detailed route 7; second-review RTL; working build; flow extraction,0.218,0.000,0.105,99,0,1100377
 detailed route 8; second-review RTL; clean checkout; flow extraction,0.190,0.000,0.108,153,0,1082228
 whole sign-off 3; make signoff in a clean checkout; layout of detailed route 8,0.087,0.000,0.095,153,0,1082228
+global route; this RTL with kept nets; register file mid-die; after repair,-0.035,,0.226,182,,
+global route; register file north-west region; 6 threads; after repair,-0.423,,0.238,0,,
+global route; north-west region and read-back holding region; after repair,0.127,,0.264,17,,
+global route; north-west region; strip gap 10 um; 8 threads; after repair,0.127,,0.250,1,,
+global route; north-west region; strip gap 19.2 um; after repair,0.088,,0.253,0,,
+detailed route 9; strip gap 19.2 um; old flow extraction,0.205,0.000,0.099,0,0,
+sign-off timing of detailed route 9,0.077,0.000,0.097,0,,
+detailed route 10; vias at LEF resistance; corner capacitance,0.063,0.000,0.093,0,0,
+detailed route 11; read-back reserve; base of release 1.0; flow extraction,0.113,0.000,0.091,0,0,1098930
+recording run on detailed route 11; sign-off,0.147,0.000,0.104,0,,1098930
+loop clamp patch on detailed route 11; 99 cells; flow extraction,0.113,0.000,0.091,,0,1099970
+lost-fringe flag patch on the loop clamp; 49 cells; flow extraction,0.112,0.000,0.091,,0,1100600

@@ -186,6 +186,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=1500)
     parser.add_argument("--legend", help="write the colours and cell counts of each unit to this file")
+    parser.add_argument("--mark", help="draw the cells whose names match this pattern in black, 4 um larger all round")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -229,6 +230,13 @@ def main():
     # Unassigned cells first, so that the units stay visible on top
     for _, x, y, w, h, colour in sorted(drawn, key=lambda item: item[0]):
         fill(x, y, x + w, y + h, colour)
+    if args.mark:
+        marked = [(x, y, sizes[master]) for name, master, x, y, orient in cells
+                  if fnmatch.fnmatchcase(name, args.mark) and master in sizes]
+        if not marked:
+            sys.exit(f"no cell matches {args.mark}")
+        for x, y, (w, h) in marked:
+            fill(x - 4, y - 4, x + w + 4, y + h + 4, (0, 0, 0))
     canvas.write(args.png)
 
     if args.legend:
