@@ -5,7 +5,9 @@ set rtl_files [lrange $argv 3 end]
 set kit $env(KIT_DIR)
 set platform $env(PLATFORM_DIR)
 
-set_thread_count 8
+# One thread: at 8 threads the loop clamp's RTL gave three different netlists in three runs, while one thread gave
+# the same netlist twice, and for the base and both late changes the same as one of the 8-thread runs.
+set_thread_count 1
 
 # Libraries, macros last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
