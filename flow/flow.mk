@@ -180,7 +180,7 @@ check-clocks: $(CLOCK_REPORTS)
 # The check must fail on trees that break its limits: a reserved leaf with seven sinks, a clock net with nine.
 check-clocks-bad: $(CLOCK_REPORTS)
 	python3 scripts/make_bad_clock_report.py $(dir $(CLOCK_DB))clocks_typ.txt $(BUILD)/bad_clocks_typ.txt
-	@if python3 scripts/check_clocks.py --settings flow/settings.tcl $(dir $(CLOCK_DB))clocks_slow.txt $(BUILD)/bad_clocks_typ.txt \
+	@if python3 scripts/check_clocks.py --settings flow/settings.tcl --added-sinks $(CLOCK_ADDED_SINKS) $(dir $(CLOCK_DB))clocks_slow.txt $(BUILD)/bad_clocks_typ.txt \
 		$(dir $(CLOCK_DB))clocks_fast.txt > $(BUILD)/bad_clocks.log; then echo "check_clocks passed trees that break its limits"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/bad_clocks.log; echo "check_clocks rejects the bad trees, as it must"; fi
 
