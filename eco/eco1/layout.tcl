@@ -101,33 +101,4 @@ foreach prefix $loops {
   incr loop_index
 }
 
-global_connect
-puts [format "patch: %d cells added, 0 moved, 0 resized; %d fill cells taken out and %d put in; new cells within %.1f um of their anchors" \
-  [llength $eco_added] $eco_fill_removed $eco_fill_added $eco_farthest]
-
-# Routing of the touched nets, then fill
-eco_route $out
-global_connect
-check_placement -verbose
-
-drt::check_drc -output_file $out/drc.rpt
-set drc_report [open $out/drc.rpt]
-set violations [regexp -all {violation type} [read $drc_report]]
-close $drc_report
-set antennas [check_antennas -report_file $out/antenna.rpt]
-set wiring [check_wiring]
-puts "routed layout: router DRC violations $violations, antenna violations $antennas, wiring faults $wiring"
-
-set summary [open $out/patch.txt w]
-puts $summary "cells added [llength $eco_added]"
-puts $summary "cells moved 0"
-puts $summary "cells resized 0"
-puts $summary "nets rerouted [llength $eco_touched_nets]"
-puts $summary "fill cells taken out $eco_fill_removed"
-puts $summary "fill cells put in $eco_fill_added"
-foreach inst $eco_added { puts $summary "added [$inst getName] [[$inst getMaster] getName]" }
-close $summary
-
-write_db $out/atrium_pm.odb
-write_def $out/atrium_pm.def
-write_verilog $out/atrium_pm.v
+eco_finish $out

@@ -135,33 +135,6 @@ set d_old [$d_pin getNet]
 eco_connect $d_pin $d_new
 eco_cell "${tag}_c7" sg13g2_or2_1 [list A $d_old B $bit X $d_new] $hx $hy
 
-global_connect
-puts [format "patch: %d cells added, 0 moved, 0 resized; %d fill cells taken out and %d put in; new cells within %.1f um of their anchors" \
-  [llength $eco_added] $eco_fill_removed $eco_fill_added $eco_farthest]
-
-eco_route $out
-global_connect
-check_placement -verbose
-
-drt::check_drc -output_file $out/drc.rpt
-set drc_report [open $out/drc.rpt]
-set violations [regexp -all {violation type} [read $drc_report]]
-close $drc_report
-set antennas [check_antennas -report_file $out/antenna.rpt]
-set wiring [check_wiring]
-puts "routed layout: router DRC violations $violations, antenna violations $antennas, wiring faults $wiring"
-
-set summary [open $out/patch.txt w]
-puts $summary "cells added [llength $eco_added]"
-puts $summary "cells moved 0"
-puts $summary "cells resized 0"
-puts $summary "nets rerouted [llength $eco_touched_nets]"
-puts $summary "fill cells taken out $eco_fill_removed"
-puts $summary "fill cells put in $eco_fill_added"
-foreach change $chain_changes { puts $summary "scan [join $change { -> }]" }
-foreach inst $eco_added { puts $summary "added [$inst getName] [[$inst getMaster] getName]" }
-close $summary
-
 # Chains of this revision: each new flop behind its mismatch flop
 set in [open $::env(START_CHAINS)]
 set lines [split [string trimright [read $in] "\n"] "\n"]
@@ -193,6 +166,6 @@ foreach chain $chains {
 }
 close $chain_file
 
-write_db $out/atrium_pm.odb
-write_def $out/atrium_pm.def
-write_verilog $out/atrium_pm.v
+set scan_lines {}
+foreach change $chain_changes { lappend scan_lines "scan [join $change { -> }]" }
+eco_finish $out $scan_lines
