@@ -91,7 +91,7 @@ part still waits for the two late changes.
        design, and the clamp only moves the threshold.
      - Bench run that drives an integrator to full scale without a wrap; the
        instance count of the loop clamp change.
-     - closed: bench part by case ``full_scale`` of run ``cases`` and run ``freq_apply``; the loop clamp's layout patch adds 97 cells and moves and resizes none (``runs/release_1_0.rst``)
+     - closed: bench part by case ``full_scale`` of run ``cases`` and run ``freq_apply``; the loop clamp's layout patch adds 99 cells and moves and resizes none (``runs/release_1_0.rst``)
    * - DR-8
      - high
      - A 2 ns core reset cleared both copies together, so no mismatch showed and the
@@ -144,7 +144,7 @@ part still waits for the two late changes.
        reserve is 2.2 ns.
      - Routed slack of both recurrences at the slow corner in the run records; the
        timing of the loop clamp change.
-     - closed: with the loop clamp the integrator recurrence keeps 0.810 ns (2.522 ns in the base) and the phase recurrence 2.841 ns (unchanged), worst of the four loops at the slow corner (``runs/release_1_0.rst``)
+     - closed: with the loop clamp the integrator recurrence keeps 0.789 ns (2.522 ns in the base) and the phase recurrence 2.840 ns (2.857 ns), worst of the four loops at the slow corner (``runs/release_1_0.rst``)
 
 Second review
 -------------

@@ -22,7 +22,7 @@ Revisions
 The block is handed over in two revisions with the same outline, pins, clock
 tree and power grid. The base is the frozen design. The revision with the late
 changes adds the loop clamp and the lost-fringe flag as patches of the base's
-routed layout (``eco/``), with 137 added cells and 3 of them flops (run record
+routed layout (``eco/``), with 148 added cells and 3 of them flops (run record
 ``runs/release_1_0.rst``). Nothing changes at the ports. In the registers,
 ``INTEGRATOR`` of every channel reads within -452,984,832 and 452,984,831 (the
 clamp at 2.2254 m/s), and ``AXIS_STATUS`` gains the sticky bit 4, LOST_FRINGE,

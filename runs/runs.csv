@@ -24,3 +24,6 @@ detailed route 11; read-back reserve; base of release 1.0; flow extraction,0.113
 recording run on detailed route 11; sign-off,0.147,0.000,0.104,0,,1098930
 loop clamp patch on detailed route 11; 99 cells; flow extraction,0.113,0.000,0.091,,0,1099970
 lost-fringe flag patch on the loop clamp; 49 cells; flow extraction,0.112,0.000,0.091,,0,1100600
+release 1.0; make signoff in a clean checkout of 0881f44; base,0.147,0.000,0.104,0,0,1098930
+release 1.0; make signoff in a clean checkout of 0881f44; loop clamp,0.147,0.000,0.104,,0,1099970
+release 1.0; make signoff in a clean checkout of 0881f44; loop clamp and lost-fringe flag,0.146,0.000,0.103,,0,1100600
