@@ -37,16 +37,19 @@ ci:
 # targets that the command does not measure, on the final layout and netlist; then the same for both late changes
 FINAL_CHECKS = CHECK_DEF=$(BUILD)/final/atrium_pm.def CHECK_NETLIST=$(BUILD)/final/atrium_pm.v
 
-# The three sign-off runs go side by side; each revision's own checks follow.
-signoff: final gds route-timing views eco1 eco2 eco1-views eco2-views eco1-equiv eco2-equiv
-	$(MAKE) -j3 signoff-full eco1-signoff-full eco2-signoff-full
+# The four sign-off runs go side by side at four jobs each, which keeps them within the machine's memory; each
+# revision's own checks follow.
+SIGNOFF_JOBS = 4
+signoff: final gds route-timing views eco1 eco2 eco3 eco1-views eco2-views eco3-views eco1-equiv eco2-equiv eco3-equiv
+	$(MAKE) -j4 signoff-full eco1-signoff-full eco2-signoff-full eco3-signoff-full
 	$(MAKE) signoff-base-checks
 	$(MAKE) eco1-checks
 	$(MAKE) eco2-checks
+	$(MAKE) eco3-checks
 
 # The release bars, on the same builds: nothing may be open.
 release:
-	$(MAKE) -j3 signoff-release eco1-signoff-release eco2-signoff-release
+	$(MAKE) -j4 signoff-release eco1-signoff-release eco2-signoff-release eco3-signoff-release
 
 signoff-release: $(FINAL_DIR)/atrium_pm.def $(FINAL_DIR)/atrium_pm.gds $(SYNTH_DIR)/atrium_pm.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff_release

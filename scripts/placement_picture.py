@@ -187,6 +187,7 @@ def main():
     parser.add_argument("--width", type=int, default=1500)
     parser.add_argument("--legend", help="write the colours and cell counts of each unit to this file")
     parser.add_argument("--mark", help="draw the cells whose names match this pattern in black, 4 um larger all round")
+    parser.add_argument("--mark-added", help="mark so the cells that a layout patch's summary lists as added")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -230,9 +231,18 @@ def main():
     # Unassigned cells first, so that the units stay visible on top
     for _, x, y, w, h, colour in sorted(drawn, key=lambda item: item[0]):
         fill(x, y, x + w, y + h, colour)
-    if args.mark:
+    added = set()
+    if args.mark_added:
+        with open(args.mark_added) as summary:
+            added = {line.split()[1].replace("\\", "") for line in summary if line.startswith("added ")}
+        if not added:
+            sys.exit(f"{args.mark_added} lists no added cell")
+    if args.mark or added:
         marked = [(x, y, sizes[master]) for name, master, x, y, orient in cells
-                  if fnmatch.fnmatchcase(name, args.mark) and master in sizes]
+                  if (name in added or (args.mark and fnmatch.fnmatchcase(name, args.mark))) and master in sizes]
+        found = {name for name, master, x, y, orient in cells if name in added}
+        if added - found:
+            sys.exit(f"{len(added - found)} added cells are not in the layout, such as {sorted(added - found)[0]}")
         if not marked:
             sys.exit(f"no cell matches {args.mark}")
         for x, y, (w, h) in marked:
