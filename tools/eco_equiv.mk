@@ -2,12 +2,16 @@
 
 # Each late change's routed netlist against its changed RTL, guided by the base's synthesis, which the patched
 # netlist keeps outside the patch
-.PHONY: eco1-equiv eco2-equiv
+.PHONY: eco1-equiv eco2-equiv eco3-equiv
 eco1-equiv: $(ECO1_DIR)/equiv/pass
 eco2-equiv: $(ECO2_DIR)/equiv/pass
+eco3-equiv: $(ECO3_DIR)/equiv/pass
 $(ECO1_DIR)/equiv/pass: $(ECO1_DIR)/final/atrium_pm.v $(ECO1_DIR)/src.files $(BUILD)/synth/atrium_pm.v tools/tools.mk tools/eco_equiv.mk
 	$(call equivalence,$(ECO1_DIR)/equiv,$(ECO1_DIR)/final/atrium_pm.v,$$(ls $(ECO1_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
 	touch $@
 $(ECO2_DIR)/equiv/pass: $(ECO2_DIR)/final/atrium_pm.v $(ECO2_DIR)/src.files $(BUILD)/synth/atrium_pm.v tools/tools.mk tools/eco_equiv.mk
 	$(call equivalence,$(ECO2_DIR)/equiv,$(ECO2_DIR)/final/atrium_pm.v,$$(ls $(ECO2_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
+	touch $@
+$(ECO3_DIR)/equiv/pass: $(ECO3_DIR)/final/atrium_pm.v $(ECO3_DIR)/src.files $(BUILD)/synth/atrium_pm.v tools/tools.mk tools/eco_equiv.mk
+	$(call equivalence,$(ECO3_DIR)/equiv,$(ECO3_DIR)/final/atrium_pm.v,$$(ls $(ECO3_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
 	touch $@
