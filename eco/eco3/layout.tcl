@@ -43,7 +43,7 @@ proc tap {net tag} {
       if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "SCD"} continue
       set found [eco_new_net "${tag}_split"]
       eco_connect $iterm $found
-      eco_cell "${tag}_split" sg13g2_buf_1 [list A $branch X $found] {*}[eco_location [$iterm getInst]]
+      eco_cell "${tag}_split_buffer" sg13g2_buf_1 [list A $branch X $found] {*}[eco_location [$iterm getInst]]
       return $found
     }
   }
@@ -96,7 +96,7 @@ proc xor_tree {tag leaves} {
     lassign [lindex $leaves 0] first_net first_at first_time
     lassign [lindex $leaves 1] second_net second_at second_time
     set net [eco_new_net "${tag}_x[incr ::xor_count]"]
-    eco_cell "${tag}_x$::xor_count" sg13g2_xor2_1 [list A $first_net B $second_net X $net] {*}$second_at
+    eco_cell "${tag}_g$::xor_count" sg13g2_xor2_1 [list A $first_net B $second_net X $net] {*}$second_at
     set leaves [lreplace $leaves 0 1 [list $net $second_at [expr {max($first_time, $second_time) + $::xor_delay}]]]
   }
   return [lindex $leaves 0]
@@ -224,9 +224,9 @@ foreach k $axes {
   set anchor [eco_location [eco_register "$unwrap.inject_pending"]]
   set low [eco_new_net "${tag}_inject_low"]
   set inject [eco_new_net "${tag}_inject"]
-  eco_cell "${tag}_inject_low" sg13g2_and4_1 [list A [lindex $bits 0] B [lindex $bits 1] C [lindex $bits 2] \
+  eco_cell "${tag}_inject_low_gate" sg13g2_and4_1 [list A [lindex $bits 0] B [lindex $bits 1] C [lindex $bits 2] \
     D [lindex $bits 3] X $low] {*}$anchor
-  eco_cell "${tag}_inject" sg13g2_and4_1 [list A [lindex $bits 4] B [lindex $bits 5] C $pending D $low X $inject] \
+  eco_cell "${tag}_inject_gate" sg13g2_and4_1 [list A [lindex $bits 4] B [lindex $bits 5] C $pending D $low X $inject] \
     {*}$anchor
 
   # Parity of rel_prev: formed from its D nets, which carry rel
@@ -281,21 +281,21 @@ foreach k $axes {
   set at [eco_location $mismatch]
   set first_four [eco_new_net "${tag}_error_a"]
   set error [eco_new_net "$unwrap.check_error"]
-  eco_cell "${tag}_error_a" sg13g2_or4_1 [list A [lindex $errors 0 0] B [lindex $errors 1 0] C [lindex $errors 2 0] \
+  eco_cell "${tag}_error_a_gate" sg13g2_or4_1 [list A [lindex $errors 0 0] B [lindex $errors 1 0] C [lindex $errors 2 0] \
     D [lindex $errors 3 0] X $first_four] {*}$at
-  eco_cell "${tag}_error" sg13g2_or2_1 [list A $first_four B [lindex $errors 4 0] X $error] {*}$at
+  eco_cell "${tag}_error_gate" sg13g2_or2_1 [list A $first_four B [lindex $errors 4 0] X $error] {*}$at
 
   set d_pin [$mismatch findITerm D]
   set d_old [$d_pin getNet]
   set d_new [eco_new_net "${tag}_mismatch_d"]
   eco_connect $d_pin $d_new
-  eco_cell "${tag}_mismatch_d" sg13g2_or2_1 [list A $d_old B $error X $d_new] {*}$at
+  eco_cell "${tag}_mismatch_gate" sg13g2_or2_1 [list A $d_old B $error X $d_new] {*}$at
 
   set d_pin [$invalid findITerm D]
   set d_old [$d_pin getNet]
   set d_new [eco_new_net "${tag}_invalid_d"]
   eco_connect $d_pin $d_new
-  eco_cell "${tag}_invalid_d" sg13g2_nor2b_1 [list A $error B_N $d_old Y $d_new] {*}[eco_location $invalid]
+  eco_cell "${tag}_invalid_gate" sg13g2_nor2b_1 [list A $error B_N $d_old Y $d_new] {*}[eco_location $invalid]
 
   # The count stops for the error's cycle and the two after it, which the history flops hold.
   set settle [group "$unwrap.settle" 9]
@@ -308,12 +308,12 @@ foreach k $axes {
     lappend stops $history_d
   }
   set stop [eco_new_net "$unwrap.count_stop"]
-  eco_cell "${tag}_count_stop" sg13g2_or3_1 [list A [lindex $stops 0] B [lindex $stops 1] C [lindex $stops 2] X $stop] \
+  eco_cell "${tag}_count_stop_gate" sg13g2_or3_1 [list A [lindex $stops 0] B [lindex $stops 1] C [lindex $stops 2] X $stop] \
     {*}[eco_location [lindex $settle 0]]
 
   # Nine settle flops exceed the fanout limit on one net, so the last two take a buffer.
   set settle_stop [eco_new_net "${tag}_settle_stop"]
-  eco_cell "${tag}_settle_stop" sg13g2_buf_1 [list A $stop X $settle_stop] {*}[eco_location [lindex $settle 7]]
+  eco_cell "${tag}_settle_stop_buffer" sg13g2_buf_1 [list A $stop X $settle_stop] {*}[eco_location [lindex $settle 7]]
   set bit 0
   foreach flop $settle {
     set source [expr {$bit < 7 ? $stop : $settle_stop}]
@@ -321,7 +321,7 @@ foreach k $axes {
     set d_old [$d_pin getNet]
     set d_new [eco_new_net "${tag}_settle${bit}_d"]
     eco_connect $d_pin $d_new
-    eco_cell "${tag}_settle${bit}_d" sg13g2_nor2b_1 [list A $source B_N $d_old Y $d_new] {*}[eco_location $flop]
+    eco_cell "${tag}_settle${bit}_gate" sg13g2_nor2b_1 [list A $source B_N $d_old Y $d_new] {*}[eco_location $flop]
     incr bit
   }
 }
@@ -356,6 +356,11 @@ foreach chain $chains {
   foreach name $members($index) { puts $chain_file "  $name" }
 }
 close $chain_file
+
+# The netlist writer keeps a cell and a net of the same name, which the sign-off's reader refuses.
+foreach inst $eco_added {
+  if {[$block findNet [$inst getName]] ne "NULL"} { eco_fail "cell [$inst getName] has the name of a net" }
+}
 
 set scan_lines {}
 foreach change $chain_changes { lappend scan_lines "scan [join $change { -> }]" }
