@@ -288,6 +288,44 @@ proc eco_place {inst x y tag} {
   return [expr {$cost / double($::dbu)}]
 }
 
+# The revision's chains file: the chains before the patch, with each new flop behind its neighbour. changes is a list
+# of neighbour and new flop pairs; the result is the summary lines for the counts file.
+proc eco_write_chains {start out changes} {
+  set in [open $start]
+  set lines [split [string trimright [read $in] "\n"] "\n"]
+  close $in
+  set inserted 0
+  set chains {}
+  foreach line $lines {
+    if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock count]} {
+      lappend chains [list $index $clock]
+      set members($index) {}
+      set current $index
+      continue
+    }
+    set name [string trim $line]
+    lappend members($current) $name
+    foreach change $changes {
+      if {$name eq [lindex $change 0]} {
+        lappend members($current) [lindex $change 1]
+        incr inserted
+      }
+    }
+  }
+  if {$inserted != [llength $changes]} { eco_fail "placed $inserted of [llength $changes] new flops in the chains" }
+  set chain_file [open $out/scan_chains.txt w]
+  foreach chain $chains {
+    lassign $chain index clock
+    puts $chain_file "chain $index $clock [llength $members($index)]"
+    foreach name $members($index) { puts $chain_file "  $name" }
+  }
+  close $chain_file
+
+  set lines {}
+  foreach change $changes { lappend lines "scan [join $change { -> }]" }
+  return $lines
+}
+
 # Wires of every touched net are taken up and routed again; global_route -start_incremental comes before the edits
 proc eco_route {out} {
   foreach net $::eco_touched_nets {

@@ -136,36 +136,6 @@ eco_connect $d_pin $d_new
 eco_cell "${tag}_c7" sg13g2_or2_1 [list A $d_old B $bit X $d_new] $hx $hy
 
 # Chains of this revision: each new flop behind its mismatch flop
-set in [open $::env(START_CHAINS)]
-set lines [split [string trimright [read $in] "\n"] "\n"]
-close $in
-set inserted 0
-set chains {}
-foreach line $lines {
-  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock count]} {
-    lappend chains [list $index $clock]
-    set members($index) {}
-    set current $index
-    continue
-  }
-  set name [string trim $line]
-  lappend members($current) $name
-  foreach change $chain_changes {
-    if {$name eq [lindex $change 0]} {
-      lappend members($current) [lindex $change 1]
-      incr inserted
-    }
-  }
-}
-if {$inserted != [llength $chain_changes]} { eco_fail "placed $inserted of [llength $chain_changes] new flops in the chains" }
-set chain_file [open $out/scan_chains.txt w]
-foreach chain $chains {
-  lassign $chain index clock
-  puts $chain_file "chain $index $clock [llength $members($index)]"
-  foreach name $members($index) { puts $chain_file "  $name" }
-}
-close $chain_file
+set scan_lines [eco_write_chains $::env(START_CHAINS) $out $chain_changes]
 
-set scan_lines {}
-foreach change $chain_changes { lappend scan_lines "scan [join $change { -> }]" }
 eco_finish $out $scan_lines
