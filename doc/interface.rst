@@ -439,10 +439,12 @@ inactive. Both clocks run at 25 MHz. Eight chains connect ``scan_in[i]`` to
 Revision with the late changes
 ------------------------------
 
-The two late changes are delivered as a second revision of the block, built
-from patches of the base RTL (``eco/``). The first adds the loop clamp, the
-second the lost-fringe flag on top of it. Everything above holds for that
-revision too, except for what this section states.
+The three late changes are delivered as revisions of the block, each built
+from patches (``eco/``) on top of the one before. The first adds the loop
+clamp, the second the lost-fringe flag, and the third puts the step path under
+the duplicate-and-compare. Release 1.0 holds the base and the first two, and
+release 1.1 all three. Everything above holds for these revisions too, except
+for what this section states.
 
 Loop clamp
 ~~~~~~~~~~
@@ -498,3 +500,100 @@ Within the clamp, two loops can move their relative phase by at most
 less) the flag is never set, whatever the input does. It can be set with
 KP_SHIFT 8 or more, and a phase jump of the input sets it only if the loop
 gains make the oscillators themselves jump that far.
+
+Step path checks
+~~~~~~~~~~~~~~~~
+
+The third change checks the registers that form the step which both position
+copies add, since an upset there moves both copies alike and the comparator
+cannot see it. In each axis these are the band entry registers of the phases
+(``pm`` and ``pr``), the relative phase ``rel``, its previous value
+``rel_prev`` and the ``step`` itself (:doc:`plan`, section "Datapath
+arithmetic"). ``rel_prev`` and ``step`` carry a parity bit each. The sign bits
+of ``rel``, ``pm`` and ``pr``, which can turn a step by a whole fringe, each
+have a twin that is compared with them. A difference in any of these is a
+checker error. The register map does not change, except for one code of
+``INJECT.BIT``.
+
+====== ================= ====== =========== ===============================================================
+Offset Name              Kind   Reset       Fields
+====== ================= ====== =========== ===============================================================
+0x0C   ``INJECT``        held   0           [5:0] BIT: 0 to 39 flip that bit of copy B's compare input, 63 flips the step parity check, 40 to 62 flip nothing
+====== ================= ====== =========== ===============================================================
+
+A checker error has no status bit of its own. It reads as MISMATCH and
+INVALID together, while a difference between the copies sets MISMATCH alone.
+The rules, for a checker error seen in cycle E:
+
+* MISMATCH is set from cycle E + 1 on, as for a difference of the copies. It
+  raises ``IRQ_STATUS[k]`` and ``irq`` under ``IRQ_ENABLE`` as before, and a
+  CLEAR that acts in cycle E leaves it set.
+* INVALID is set from cycle E + 1 on, and the count of an earlier preset
+  stops. INVALID stays 1 until a preset loads the copies at the end of a cycle
+  after E + 2, and then clears 512 cycles after that load, as after any
+  preset. A load at the end of cycle E, E + 1 or E + 2, or earlier, does not
+  count. A twin error shows up to two cycles before its wrong steps reach the
+  copies, so a preset in those cycles could keep them.
+* CLEAR clears MISMATCH alone, so ``irq`` falls but INVALID and ``tuser[1]``
+  stay set.
+* ``tuser[1]`` follows the two flags as before. It is set from the beat in
+  cycle E + 2 or the first beat after it.
+* The stream's positions and velocities, the data age and every other
+  register stay as without the error.
+* A core reset clears the parity bits and twins together with the registers
+  that they check, so it never leaves a checker error behind.
+
+An INJECT command with BIT 63 that lands in cycle L flips the step's parity
+flop as it is loaded at the end of cycle L + 1. The flop holds the wrong
+parity in cycle L + 2 alone, where the check sees it, so E = L + 2:
+
+================================================ ===========================================
+Event (INJECT with BIT 63 landing in cycle L)    Outcome
+================================================ ===========================================
+MISMATCH and INVALID (``AXIS_STATUS``)           read 1 from cycle L + 3
+``tuser[1]``                                     set on every beat from the first beat in a cycle n >= L + 4
+``IRQ_STATUS[k]`` and ``IRQ_STATUS[8+k]``        1 once the levels have crossed, as for a mismatch
+``irq``                                          raised through ``IRQ_ENABLE[k]``, as for a mismatch
+CLEAR of the axis landing in a later cycle C     MISMATCH reads 0 from C + 1, INVALID stays 1
+PRESET of the axis landing in a later cycle P    INVALID reads 1 up to P + 512 and 0 from P + 513
+PRESET in the same write                         the copies load in L + 1, before the error, so INVALID stays 1 until the next preset
+================================================ ===========================================
+
+The position is never changed by the injection. For example, with a valid
+axis and an INJECT of BIT 63 landing in cycle 1001, MISMATCH and INVALID read
+1 from cycle 1004. The beat of cycle 1002 shows ``tuser[1]`` clear and the
+beat of cycle 1006 shows it set. If MISMATCH is cleared and a PRESET lands in
+cycle 1400, INVALID reads 1 up to cycle 1912. The beat of cycle 1910 is then
+the last with ``tuser[1]`` set, and the beat of cycle 1914 the first with it
+clear.
+
+A code-63 injection that lands while the count of an earlier preset runs
+keeps INVALID set past the end of that count, until 512 cycles after the next
+preset. Commands of two writes land at least one crossing transfer apart, so
+only an upset, never a pair of commands, can bring a preset load into the
+error's cycle or the two after it.
+
+What stays outside the scheme
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The checks cover the step path from the band entry registers to the
+accumulators. The following are not checked, and an upset there is not
+flagged.
+
+* The tracking loops and their phase accumulators, and everything before the
+  band entry registers. Both copies follow the phase that the axis measures,
+  so a loop that slips a cycle after an upset moves the position by a whole
+  fringe, as the duplicate-and-compare covers the position accumulator alone.
+* The output filter after the accumulators, with the correction, the residual
+  add and the stream. An upset there disturbs the streamed position until the
+  filter has settled, and leaves the copies alone.
+* The lower bits of ``rel``, ``pm`` and ``pr``. Each reaches the copies twice,
+  and the two wrong steps cancel over the next two cycles, a one-sample
+  glitch with no lasting offset. An upset in the last cycle or two before a
+  preset loads the copies can leave one of those steps standing, and stays
+  unflagged.
+* MISMATCH, INVALID and the count themselves.
+
+An upset of a checker flop itself (a parity bit or a twin) is reported as a
+checker error with the position intact. It costs a needless homing of the
+axis, which is the safe side.
