@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/upsets.mk
 include eco/layout.mk
 include tools/eco_equiv.mk
 
