@@ -6,7 +6,8 @@ working concrete cases through it: ordinary operation, limits and errors, mode
 changes, and the budgets. Each finding below came with a failing case, and the
 plan was changed as stated. A finding stays open until the test or run that
 covers it has landed and passed. The status column names that run, and which
-part still waits for the two late changes.
+part still waits for the two late changes. The work after release 1.0 was
+reviewed in the same way, and its findings are in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +243,135 @@ lost-fringe flag of the second late change, which is not built yet.
        300 instances of that change cannot hold.
      - Model study ``jump``; test-plan entry for the flag.
      - open: the flag is built as the specification states it, on the per-cycle step, and within the clamp that step cannot pass a quarter fringe at the reset gains (at most 15,872 of 16,384 with KP_SHIFT 7); no tested event set it (``runs/model_eco2_flag.rst``)
+
+Review after release 1.0
+------------------------
+
+After release 1.0 the plans for further work were reviewed against the
+requirements, the whole plan and the released RTL, and each finding was
+checked on the RTL and the kit. A four-axis derivative came first and was
+dropped on DR-20. The review of the released design then found that the
+duplicate-and-compare leaves the step path shared by both copies (DR-22), and
+the third late change closes it (:doc:`plan`, section "Step path checks (third
+late change)"). DR-23 corrects the plan's figures for the hold need of the
+SRAMs. A finding stays open until its run has landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-20
+     - high
+     - A four-axis derivative needs a fifth ADC, and the receiver chip has four
+       (one reference, three measurement). Each chip serves one stage through
+       its one strobe and one reference, so the twelve axes of the wafer and
+       reticle stages never fill chips of four, and three chips of four axes
+       cannot replace four chips of three.
+     - The derivative is dropped. AXES stays 3, and the trial synthesis at
+       AXES = 4 stays the sizing record.
+     - None needed.
+     - closed (not built)
+   * - DR-21
+     - medium
+     - Moving the testbench and its cases to four axes would have broken the
+       rebuild of the three-axis release and the test hunks of the late
+       changes' patches.
+     - Moot with DR-20.
+     - None needed.
+     - closed (not built)
+   * - DR-22
+     - high
+     - ``pm_unwrap`` shares ``rel``, ``rel_prev`` and ``step`` between copies A
+       and B. An upset of bit k (up to 14) of ``rel_prev`` or ``step`` moves
+       both accumulators by 2^(k-16) fringe for good, up to 40 nm, with
+       MISMATCH clear and the lost-fringe flag clear at rest. An upset of
+       ``rel[15]`` with two true steps of the same sign moves both by a whole
+       fringe.
+     - The third late change puts parity on ``rel_prev`` and ``step`` and a
+       twin on ``rel[15]``. DR-24 to DR-27 shape it.
+     - The upset-injection simulation: ``make eco2-upsets``, which fails on
+       the ECO 2 revision with lasting undetected offsets, and ``make
+       eco3-upsets``, which must find none on ECO 3. Record
+       ``runs/eco3_step_checks.rst``.
+     - closed: on ECO 2, 413 of 2,304 upsets leave a lasting offset unseen,
+       up to a whole fringe; on ECO 3 none of 2,388 does
+   * - DR-23
+     - low
+     - The plan put the SRAM inputs' largest hold need, 0.35 ns, at the fast
+       corner. The kit's Liberty gives 1.05 ns (single-port data inputs) and
+       0.85 ns (two-port address) at the slow corner and about 0.4 ns at the
+       fast one. Its only fast SRAM model is characterized at -55 C, not at
+       the -40 C corner.
+     - The plan's text is corrected. The plan and the integration notes state
+       that the SRAMs' fast-corner figures come from the -55 C model.
+     - Hold at every corner in each sign-off run (in the sign-off of release
+       1.0, +0.334 ns at slow and +0.104 ns at fast), and the documents.
+     - closed: the plan, section "SRAM read path", and the integration notes,
+       section "Timing budgets"
+   * - DR-24
+     - high
+     - The first form of the change (copy B's own ``rel``, ``rel_prev`` and
+       ``step``) left the band-entry registers ``pm`` and ``pr`` shared. At
+       +2.2 m/s a one-cycle upset of ``pr[31]`` flips bit 15 of the difference
+       for one sample. Both copies take two steps of -0.396 fringe instead of
+       +0.104 and move by -1 fringe (-158 nm) with MISMATCH clear.
+     - Twins of ``pm[31]`` and ``pr[31]`` in each axis, each compared with its
+       original. Lower bits need nothing, since their one-sample errors cancel
+       over the next two steps.
+     - The upset-injection simulation (``make eco2-upsets``, ``make
+       eco3-upsets``), with ``pm`` and ``pr`` among its registers.
+     - closed: on ECO 2, ``pm[31]`` and ``pr[31]`` shift the position by a
+       whole fringe unseen in 10 of 12 upsets each; on ECO 3 all 12 of each
+       set MISMATCH, ``irq`` and INVALID
+   * - DR-25
+     - high
+     - Duplicating the three registers costs 144 flops and three 16-bit
+       subtractors of at least 46 cells each (the kit has no full adder or
+       majority cell), 282 instances before the buffers for 144 more
+       scan-enable and reset loads at the fanout limit of 8. That is 340 to 400
+       in all, over the 300 allowed.
+     - Parity on ``rel_prev`` and ``step``, and twins of ``rel[15]``,
+       ``pm[31]`` and ``pr[31]``: five flops and 75 cells an axis. With the
+       paths into MISMATCH, INVALID and the settle count and a two-cycle error
+       history, 90 cells an axis.
+     - The instance count that the layout patch ``eco/eco3/layout.tcl``
+       reports, and the sign-off goal ``eco_instances`` (at most 300) in
+       ``signoff/atrium_pm_eco3.toml``.
+     - closed: 271 cells added, none moved or resized, and the sign-off's
+       count of 271 passes its goal (``runs/eco3_step_checks.rst``)
+   * - DR-26
+     - low
+     - New flops on the leaf of another clock gate would stop or run apart
+       from their neighbours and give a false mismatch. The case does not
+       arise as shown, because the step registers and the band-entry
+       registers run on the ungated core clock.
+     - New flops go on existing leaves of the same ungated core clock as their
+       neighbours.
+     - The clock check of the ECO 3 revision (``make eco3-checks``), and the
+       bench's runs with no MISMATCH in normal traffic.
+     - closed: the 21 new flops sit on 18 unreserved leaves of the ungated
+       core clock with at most 6 sinks, ``make eco3-checks`` passes, and
+       ``cases`` holds every axis clear at +-2.2 m/s
+       (``runs/eco3_step_checks.rst``)
+   * - DR-27
+     - medium
+     - A parity or twin error lasts one cycle while the wrong step stays in
+       both copies. At rest a flip of ``step[14]`` moves both accumulators by
+       0.25 fringe (39.6 nm). MISMATCH sets once, software clears it, the
+       status reads clean and the stage runs 40 nm off with ``tuser[1]`` low.
+       The inject command reaches only the comparator.
+     - Any checker error also sets INVALID and holds the settle count at zero
+       for its cycle and the two after, so INVALID stays until 512 cycles
+       after the next preset that comes later. ``INJECT.BIT``
+       code 63 flips the step parity flop for one cycle.
+     - Bench run ``inject``, in which code 63 is seen in MISMATCH, ``irq``,
+       INVALID and ``tuser[1]`` until the preset and CLEAR leaves INVALID set,
+       and the upset-injection simulation.
+     - closed: the ``inject`` run passes on the ECO 3 RTL, and every detected
+       step path upset on ECO 3 also sets INVALID

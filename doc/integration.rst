@@ -19,17 +19,27 @@ on Metal1 to Metal5 and draws nothing on TopMetal2, which belongs to the chip.
 Revisions
 ---------
 
-The block is handed over in two revisions with the same outline, pins, clock
-tree and power grid. The base is the frozen design. The revision with the late
+Every revision has the same outline, pins, clock tree and power grid. Release
+1.0 hands over two of them. The base is the frozen design. The revision with the late
 changes adds the loop clamp and the lost-fringe flag as patches of the base's
 routed layout (``eco/``), with 148 added cells and 3 of them flops (run record
 ``runs/release_1_0.rst``). Nothing changes at the ports. In the registers,
 ``INTEGRATOR`` of every channel reads within -452,984,832 and 452,984,831 (the
 clamp at 2.2254 m/s), and ``AXIS_STATUS`` gains the sticky bit 4, LOST_FRINGE,
 which raises no interrupt (:doc:`interface`, section "Revision with the late
-changes"). The views of each revision are built by ``make`` in
-``build/views`` (base) and ``build/eco2/views`` (both changes), and the
-revision with the loop clamp alone in ``build/eco1/views``.
+changes").
+
+Release 1.1 adds a third revision, which puts parity and twin checks on the
+step path of every axis as a patch of the flag revision's routed layout
+(:doc:`plan`, section "Step path checks (third late change)"). Nothing changes
+at the ports or in the register map. A check error sets MISMATCH, which raises
+``irq`` where it is enabled, and INVALID, which only a preset clears, so
+software must home the axis again after one. ``INJECT.BIT`` code 63, which
+flips nothing in release 1.0, flips the step parity check for one cycle.
+
+The views of each revision are built by ``make`` in ``build/views`` (base),
+``build/eco1/views`` (loop clamp alone), ``build/eco2/views`` (both changes of
+release 1.0) and ``build/eco3/views`` (release 1.1).
 
 Power
 -----
@@ -107,6 +117,13 @@ scan ports (shift)              both               10 ns each way
 
 Inputs are driven by ``sg13g2_buf_4`` (clock ports by ``sg13g2_buf_8``), and
 every output drives 20 fF.
+
+The kit has one fast model of each SRAM macro, characterized at 1.32 V and
+-55 C. The block's repair, its sign-off and its fast Liberty view
+(``atrium_pm_fast_1p32V_m40C.lib``) use it for the -40 C fast corner, so the
+SRAM figures at that corner rest on a model 15 C colder than the corner. The
+SRAM inputs need more hold at the slow corner than at the fast one, and the
+sign-off checks hold at every corner.
 
 Test
 ----

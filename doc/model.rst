@@ -533,3 +533,10 @@ figures in ``runs/model_eco1_clamp.rst`` and ``runs/model_eco2_flag.rst``. Of
 30 motions tried, none made the base loop lose lock while the clamped loop
 held, and with the reset gains the per-cycle step never reaches a quarter
 fringe, so the flag stays clear in every event tried.
+
+The third change's patch models the step path checks only as far as the ports
+can reach them. An INJECT with ``BIT`` 63 flips the step parity, which sets
+MISMATCH and INVALID from L + 3, and the settle count stays at zero in the
+error's cycle and the two after it, against any preset. The model keeps no
+parity bits or twins, since without an upset they never differ. It adds no
+case, and all eleven cases come out as in the second change.

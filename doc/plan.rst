@@ -250,6 +250,155 @@ tied to the frame, and each gets its own age. The model measures the remaining
 error at constant speed, for each ``d``, and under acceleration, and the
 verification results state it.
 
+Step path checks (third late change)
+------------------------------------
+
+Copies A and B have their own adders and registers, but both add the same
+``step``. The registers that form it are shared by the copies in release 1.0:
+``pm`` and ``pr`` at the band entry of ``pm_axis``, and ``rel``, ``rel_prev``
+and ``step`` in ``pm_unwrap``. An upset there moves both copies alike, and the
+comparator cannot see it. The third late change (ECO 3) adds checks to these
+registers and reports an error in them as a mismatch and as an invalid
+position. Release 1.1 is the revision with all three late changes. The base,
+ECO 1 and ECO 2 revisions of release 1.0 rebuild unchanged.
+
+Upsets in the step path
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``rel_prev`` and ``step`` each reach the accumulators once. An upset of bit
+``k`` of either, for ``k`` up to 14, leaves both copies 2^(k-16) fringe off for
+good, up to 0.25 fringe (40 nm) for bit 14. The lost-fringe flag stays clear for
+all of them at rest, and for bits 0 to 13 at any speed up to 2.2 m/s. Bit 15
+gives half a fringe and sets the flag, but the flag raises no interrupt.
+
+``rel`` reaches the accumulators twice, as the new value in one step and as the
+previous value in the next. An upset of one of its bits 0 to 14 therefore gives
+two steps that cancel, a one-sample glitch with no lasting offset. Bit 15 is
+different because the step is taken modulo one fringe. The flip adds half a
+fringe to the first step and takes it from the second, and unless the two true
+steps have opposite signs, both results wrap the same way. Both copies then end
+a whole fringe off, the silent shift that the duplicate-and-compare exists to
+catch. At +2.2 m/s, for example, two steps of +0.104 fringe become two of
+-0.396 fringe, and the position moves by -158 nm with MISMATCH clear.
+
+``pm`` and ``pr`` reach the accumulators through ``rel``, one cycle later.
+Their bit 31 acts as bit 15 of ``rel``. Their lower bits act as lower bits of
+``rel``, or as a borrow into it, and cancel in the same way.
+
+Checks
+^^^^^^
+
+Each axis gets seven flops. The two registers whose upsets last carry parity,
+formed from the register's input and checked at its output. Each sign bit that
+can wrap a step gets a twin, loaded from the same input and compared with it.
+Two more flops hold the error for two cycles, for the preset rule below.
+
+==================== ====================== ============================================
+Register             Added flop             Check
+==================== ====================== ============================================
+``pm``               ``pm_top_twin``        twin of bit 31
+``pr``               ``pr_top_twin``        twin of bit 31
+``rel``              ``rel_top_twin``       twin of bit 15
+``rel_prev``         ``rel_prev_parity``    parity of its input ``rel``
+``step``             ``step_parity``        parity of its input ``rel - rel_prev``
+==================== ====================== ============================================
+
+In the notation of "Datapath arithmetic", with ``^x`` the XOR of all bits of
+``x``::
+
+    pm_top_twin     <= phase_m[31]        pr_top_twin <= phase_0[31]
+    rel_top_twin    <= (pm - pr)[31]
+    rel_prev_parity <= ^rel
+    step_parity     <= ^((rel - rel_prev) modulo 2^16) ^ check_inject
+    check_error = (^rel_prev ^ rel_prev_parity) | (^step ^ step_parity)
+                | (rel[15] ^ rel_top_twin) | (pm[31] ^ pm_top_twin) | (pr[31] ^ pr_top_twin)
+    check_history <= {check_history[0], check_error}
+    count_stop = check_error | check_history[0] | check_history[1]
+    mismatch <= mismatch | (acc_a != (acc_b ^ mask)) | check_error
+    settle   <= count_stop ? 0 : (preset_load ? 511 : (settle != 0 ? settle - 1 : 0))
+    invalid  <= (preset_load | check_error) ? 1 : (settle = 1 ? 0 : invalid)
+
+``check_error`` is not a register, and CLEAR acts on ``mismatch`` as before.
+The checks only read the step path, so the position, its timing and the data
+age stay as released.
+
+A check error lasts one cycle, while the wrong step stays in both copies. Had
+it set MISMATCH alone, software could clear MISMATCH and read a clean status
+with the stage up to a fringe off and ``tuser[1]`` low. A check error therefore
+also sets INVALID and zeroes the settle count. INVALID then stays set until
+512 cycles after the next preset, and CLEAR leaves it set, so the axis must be
+homed again.
+
+A twin error shows one or two cycles before its wrong steps reach the copies.
+An upset of ``pm[31]`` in cycle n, for example, is compared in cycle n, and its
+two wrong steps are added at the ends of cycles n + 2 and n + 3. A preset that
+loads the copies in cycle n + 1 or n + 2 keeps one or both of them. The settle
+count therefore stays at zero for the error's cycle and the two after it, and a
+preset in those cycles loads the copies without starting the count. Software
+must then preset again. An upset of a checker
+flop itself gives the same report with the position intact. It costs a
+needless homing, which is the safe side.
+
+Field test
+^^^^^^^^^^
+
+``INJECT.BIT`` codes 40 to 63 flip nothing in release 1.0. In this revision
+code 63 flips the step parity flop for one cycle, so that the field test
+reaches the new checks as it reaches the comparator. ``check_inject`` is 1 in
+the cycle after an INJECT command with code 63 lands, the cycle in which
+``mask`` acts for the other codes. ``mask`` stays 0 for code 63, since that bit
+lies outside the 40 bits of the copies. With the command landing in cycle L,
+the parity flop holds the wrong value in cycle L + 2, and MISMATCH and INVALID
+are set from cycle L + 3. The position itself is not touched.
+
+Size
+^^^^
+
+We first counted full duplication of the three registers of ``pm_unwrap``. It
+takes 144 flops and, for copy B's own step, one 16-bit subtractor of at least
+46 cells in each axis, because the kit has no full adder. That makes 282
+instances before the buffers for 144 more scan-enable and reset loads at the
+fanout limit of 8, some 340 to 400 in all, over the 300 that a late change may add. The
+parity and twin checks take five flops and 75 cells an axis. Their errors then
+reach MISMATCH, INVALID and the nine settle flops, and the two history flops
+stop the count, which takes 15 cells more. The layout patch counted 271 cells
+for the three axes, 90 an axis and one buffer where a full tree had no room for
+a tap (``runs/eco3_step_checks.rst``), and the sign-off holds the count to 300.
+Most of it is the four parity trees of 16 and 17 inputs, 66 two-input XORs an
+axis, since the kit has no wider XOR. One parity over both registers would take
+as many XORs and save one OR gate an axis, and we keep one bit each so that an
+error names its register in simulation.
+
+What the checks leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The channels are outside the scheme, as the specification duplicates the
+  position accumulator alone. An upset in a loop, its phase accumulator or
+  anything before it changes the phase that the axis measures, and both copies
+  follow it. If the loop slips a cycle after such an upset, the position moves
+  by a whole fringe and nothing is flagged.
+* The output filter, the correction, the residual add and the stream come after
+  the accumulators. An upset there disturbs the streamed position until the
+  filter has settled, and leaves the copies alone.
+* An upset of the lower bits of ``rel``, ``pm`` and ``pr`` gives two steps
+  that cancel, and nothing checks those bits. When the copies load a preset
+  between the two steps, the second stands alone, and the position stays off by
+  up to a quarter fringe with no error. The exposure is one cycle in each
+  preset.
+* MISMATCH, INVALID and the settle count are not checked themselves.
+
+Layout
+^^^^^^
+
+ECO 3 is a scripted patch of ECO 2's routed database and follows the rules of
+the other two late changes. It adds, moves or resizes at most 300 instances and
+leaves the clock tree as built. The new flops join existing scan chains and
+existing leaves of the clock of the registers that they check, the ungated
+core clock. A flop on the leaf of a clock gate would stop or run apart from
+its neighbours and report a false error. ECO 3 has its own sign-off
+configuration with the same limits, whose frozen start is ECO 2's final DEF,
+and its netlist must be proved equivalent to its patched RTL.
+
 Units
 -----
 
@@ -434,9 +583,24 @@ SRAM read path
 A read of either macro takes 5.1 to 5.3 ns from the clock at the slow corner.
 With 0.25 ns of uncertainty, 5% derate on the access and about 0.1 ns of setup,
 a flop right beside the output pins keeps about 1.5 ns for the wire, so every
-SRAM output is registered next to the macro. The SRAM inputs need up to 0.35 ns
-of hold at the fast corner, which hold repair meets with delay cells along the
-pin edges, inside the 30 um keep-out band below each strip.
+SRAM output is registered next to the macro.
+
+The SRAM inputs need their largest hold at the slow corner, not at the fast
+one. At the sharpest edges that the kit's Liberty tabulates, the single-port
+macro's data inputs need 1.05 ns and the two-port macro's address 0.85 ns at
+the slow corner, against about 0.4 ns at the fast corner. The need grows with
+the slew at the macro's clock pin. The paths into the macros are slower at the
+slow corner by more than the difference, so the fast corner still gives the
+smaller hold slack on them. Hold repair meets the need with delay cells along
+the pin edges, inside the 30 um keep-out band below each strip, and the
+sign-off checks hold at every corner. In the sign-off of release 1.0 the worst
+hold slack was +0.334 ns at the slow corner and +0.104 ns at the fast one
+(``runs/release_1_0.rst``).
+
+The kit has one fast model of each SRAM, characterized at 1.32 V and -55 C.
+It stands in for the -40 C fast corner in repair, in sign-off and in the
+block's fast Liberty view, and every SRAM figure at the fast corner rests on
+it.
 
 Port budgets
 ^^^^^^^^^^^^

@@ -765,3 +765,98 @@ Not verified in the late changes:
   model study found no motion in which the clamp changes the outcome.
 * Only the RTL is simulated. Coverage, mutants and the gate-level runs of the
   two revisions were not run.
+
+Step path checks (third change)
+-------------------------------
+
+The third change is checked on its own copy too, which ``make eco3-src`` builds
+in ``build/eco3/src`` from ``eco/eco3`` on top of the second. Its model gives
+every case bit for bit as before, since no case injects, so ``make eco3-src``
+compares all eleven. ``make eco3-bench`` runs the bench with
+``signoff/atrium_pm_eco3.toml``. The new checks stand in the existing runs
+``inject`` and ``cases``, as the bench has its twelve runs already.
+
+================ ==========================================================================================
+Run              Third change
+================ ==========================================================================================
+``cases``        every axis is preset at cycle 300 of ``speed_pos`` and ``speed_neg``. Once INVALID has
+                 cleared, ``AXIS_STATUS`` must read 0x8 and ``tuser[1]`` be clear on every beat, with
+                 ``irq`` low and ``IRQ_STATUS`` 0, so normal traffic at +-2.2 m/s raises no checker error
+``inject``       while axis 1 tracks: ``INJECT.BIT`` 63 sets MISMATCH and INVALID, ``IRQ_STATUS`` reads
+                 0x202 and ``irq`` rises, the first flagged beat fits cycle L + 3 for the transfer's
+                 landing L, and the position stays the model's plus its offset. CLEAR then clears MISMATCH
+                 and ``irq`` while INVALID and ``tuser[1]`` stay set for 600 cycles, and a PRESET clears
+                 INVALID 512 cycles later. Code 63 in one write with a PRESET, and code 63 200 cycles into a
+                 preset's count, both leave INVALID set 700 cycles on
+``inject``       after the case, with the loops idle: each command carries an APPLY of a new ``FREQ``, so a
+(cycle checks)   ``PHASE`` read gives its landing cycle exactly. The bench replays MISMATCH and INVALID of
+                 every axis from the landings and holds every beat and every ``AXIS_STATUS`` read to them,
+                 for an injection alone, with a PRESET, into a running count, then CLEAR and PRESET.
+                 Landings are steered into all four phases of the beat frame, and the run fails if a phase
+                 is missed in six rounds
+``inject``       nine core resets through the reset synchronizer and nine short pulses in test mode, in
+(resets)         cycles where every phase has bit 31 set and at random times while the axes move. After
+                 each, ``AXIS_STATUS`` must read 0xA, ``IRQ_STATUS`` 0x700 and ``irq`` be low
+================ ==========================================================================================
+
+On the patched RTL ``signoff run signoff/atrium_pm_eco3.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/eco3/signoff_function``
+passed on 2026-12-20: all twelve runs, 100% of lines (1,010) and branches
+(549), and 29 of 30 mutants with 20 of 20 in control logic. The survivor is the
+capture SRAM's inverted clock, as in the base. One mutant, ``pr_top_twin``
+without its reset, survived a first run, since synthesis clocks such a flop
+through a reset and only a reset that spans no clock edge shows it; the short
+test-mode pulses above catch it now. Scratch copies of the RTL with an error
+that does not set INVALID, a count that is not zeroed, an error one cycle late
+or early, an error that does not set MISMATCH, a wrong twin bit, each new flop
+without its reset, and the RTL of ECO 2 each failed the bench.
+
+Not verified at the port:
+
+* An error in the same cycle as a preset load, or in the two cycles before it,
+  cannot be made from the ports, because commands of two writes never land so
+  close. A copy whose preset wins in that cycle passes the bench. The upset
+  injection below covers the case with upsets.
+* While the axes track, the landing cycle is known only within the bus
+  transfer, so the exact-cycle checks run with the loops idle.
+* ``IRQ_STATUS`` and ``irq`` are checked as settled levels, not to the cycle.
+* The model's code-63 behaviour is not compared with the bench, since no case
+  injects. It was checked once by a script of the same flags.
+
+Upset injection
+~~~~~~~~~~~~~~~
+
+The self-checking testbench never reaches inside the design, and an upset of
+the step path cannot be made at the ports. ``make eco2-upsets`` and ``make
+eco3-upsets`` run a simulation of our own that does reach inside
+(``tests/upset/upset_tb.sv``, ``scripts/upset_injection.py``). It plays one of
+the cases ``speed_zero``, ``speed_neg`` and ``speed_pos`` from power-on,
+presets axis 0 through the AHB-Lite port and waits for INVALID to clear. From
+then on every beat of axis 0 must carry the model's velocity and the model's
+position plus the constant that the preset set. Axis 0 is at full speed from
+cycle 3,800. In one of cycles 4,800 to 4,803, one in each phase of the beat
+frame, the testbench inverts one bit of one flop 0.5 ns after the clock edge
+with a force and a release, so the flop holds the wrong value for that cycle
+and loads normally at the next edge, and it checks that the flop took the
+flip. The flops are every bit of ``pm`` and ``pr`` in ``pm_axis`` and of
+``rel``, ``rel_prev``, ``step``, ``acc_a`` and ``acc_b`` in ``pm_unwrap``, and
+on ECO 3 also the parity bits, the twins and the error history. A single cycle
+would not do: at rest, whether a sign-bit upset shifts a fringe depends on the
+noise steps of that cycle, and in cycle 4,800 alone every sign-bit upset at
+rest was harmless.
+
+The script copies the revision's RTL and cases into its output folder, runs
+each case once without an upset and then every upset, three at a time. The
+offset of an upset is its position minus that of the run without one, and it
+must be constant over the last 100 beats before cycle 8,000, or the run fails
+as not settled. An upset is detected when MISMATCH or INVALID is raised, and
+harmless when neither is and the offset is zero. Any other upset is lasting and
+undetected and fails the run, as does a simulation that fails, times out or
+cannot be parsed. The lost-fringe flag is listed but not counted, since it
+raises no interrupt. The script was seen to fail on a simulator that always
+fails, on one run forced to exit 3, on one that printed garbage, and on ECO 3's
+sources run without its checker flops named.
+
+The simulation covers axis 0 on the RTL only, one upset at a time, and neither
+the registers after ``acc_a`` nor the tracking loops. The results are in
+``runs/eco3_step_checks.rst``.
