@@ -43,3 +43,18 @@ atrium_pm_eco2,setup_slack_ns,0.145955
 atrium_pm_eco2,synth_cells,61611
 atrium_pm_eco2,timed_endpoints,38563
 atrium_pm_eco2,wire_length_um,4.04825e+06
+atrium_pm_eco3,bench_position_interval_cycles,4
+atrium_pm_eco3,cell_area_um2,1.10533e+06
+atrium_pm_eco3,core_area_um2,3.22087e+06
+atrium_pm_eco3,die_area_um2,3.27664e+06
+atrium_pm_eco3,eco_instances,271
+atrium_pm_eco3,excepted_endpoints,2066
+atrium_pm_eco3,exceptions,16
+atrium_pm_eco3,hold_slack_ns,0.10166
+atrium_pm_eco3,max_delays_ns,7.5
+atrium_pm_eco3,period_ns,7.5
+atrium_pm_eco3,power_mw,94.721
+atrium_pm_eco3,setup_slack_ns,0.100668
+atrium_pm_eco3,synth_cells,62069
+atrium_pm_eco3,timed_endpoints,38668
+atrium_pm_eco3,wire_length_um,4.07673e+06
