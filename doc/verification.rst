@@ -834,16 +834,18 @@ the cases ``speed_zero``, ``speed_neg`` and ``speed_pos`` from power-on,
 presets axis 0 through the AHB-Lite port and waits for INVALID to clear. From
 then on every beat of axis 0 must carry the model's velocity and the model's
 position plus the constant that the preset set. Axis 0 is at full speed from
-cycle 3,800. In one of cycles 4,800 to 4,803, one in each phase of the beat
+cycle 3,800. In one of four cycles in a row, one in each phase of the beat
 frame, the testbench inverts one bit of one flop 0.5 ns after the clock edge
 with a force and a release, so the flop holds the wrong value for that cycle
 and loads normally at the next edge, and it checks that the flop took the
-flip. The flops are every bit of ``pm`` and ``pr`` in ``pm_axis`` and of
+flip. The tables name these cycles 4,800 to 4,803, the count at which the
+testbench waits; in the numbering of the beats the flop holds the flipped bit
+in cycles 4,801 to 4,804. The flops are every bit of ``pm`` and ``pr`` in ``pm_axis`` and of
 ``rel``, ``rel_prev``, ``step``, ``acc_a`` and ``acc_b`` in ``pm_unwrap``, and
 on ECO 3 also the parity bits, the twins and the error history. A single cycle
 would not do: at rest, whether a sign-bit upset shifts a fringe depends on the
-noise steps of that cycle, and in cycle 4,800 alone every sign-bit upset at
-rest was harmless.
+noise steps of that cycle, and in the first of the four cycles alone every
+sign-bit upset at rest was harmless.
 
 The script copies the revision's RTL and cases into its output folder, runs
 each case once without an upset and then every upset, three at a time. The
@@ -860,3 +862,46 @@ sources run without its checker flops named.
 The simulation covers axis 0 on the RTL only, one upset at a time, and neither
 the registers after ``acc_a`` nor the tracking loops. The results are in
 ``runs/eco3_step_checks.rst``.
+
+Upsets just before a preset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-upsets-preset`` and ``make eco2-upsets-preset`` run the same
+simulation with a second preset of axis 0. Its command is written from cycle
+4,780, and at every speed the copies load it at the end of cycle 4,790, the
+cycle in which ``preset_load`` is high. The testbench finds that cycle in a run
+without an upset, and every upset run must load in the same cycle. Each bit of
+``pm``, ``pr``, ``rel``, ``rel_prev`` and ``step``, and on ECO 3 each checker
+flop, is upset in the load cycle or in one of the four cycles before it, at
+rest and at both top speeds. After the preset both copies hold the preset plus
+the later steps, so the offset is taken against the run without an upset, over
+the last 100 beats before cycle 8,000, and INVALID is read 600 cycles after the
+load, when that of an undisturbed preset has cleared.
+
+Here an upset is detected when it leaves MISMATCH set, which is sticky and
+raises the interrupt, or INVALID still set. A lasting offset must also keep
+INVALID set, because once INVALID has cleared the position reads valid and
+software cannot tell whether a MISMATCH came before its preset or after it.
+Such a run fails, as does any offset that no flag shows, except on the bits
+that no check covers (``rel`` bits 0 to 14, ``pm`` and ``pr`` bits 0 to 30),
+where an offset of up to a quarter fringe is listed as the expected gap.
+
+========= ====== ======== ======== ============ ============ ==================
+Revision  Upsets Detected Harmless Expected gap Marked valid Lasting undetected
+========= ====== ======== ======== ============ ============ ==================
+ECO 3     1,785  609      1,036    140          0            0
+ECO 2     1,680  0        1,470    140          0            70
+========= ====== ======== ======== ============ ============ ==================
+
+On ECO 3 all 70 lasting offsets from checked registers kept INVALID set, up to
+a whole fringe. The gap shows only where the preset falls between the two
+cancelling steps: for ``rel`` bits 0 to 14 one cycle before the load, and for
+``pm`` and ``pr`` bits 14 to 30 two cycles before it (bits 14 and 15 through
+the borrow into bit 16). The largest is a quarter fringe (``pm[30]`` at rest,
+16,384 LSB, 39.6 nm). ECO 2 leaves 70 offsets of up to a whole fringe that no
+flag shows, in ``rel[15]``, ``pm[31]``, ``pr[31]`` and every bit of
+``rel_prev``. A scratch copy of ECO 3's RTL with the error history held at zero
+failed with 15 upsets of ``rel[15]``, ``pm[31]`` and ``pr[31]`` that set
+MISMATCH but let INVALID clear on an offset of half a fringe or a fringe, and
+ECO 3 run without the gap list failed on the gap's bits. No upset after the
+load, and none on axes 1 and 2, was run.

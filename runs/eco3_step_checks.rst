@@ -12,7 +12,7 @@ The hole on ECO 2
 
 ``make eco2-upsets`` flips every bit of those registers and of both copies of
 axis 0 for one cycle, in each of cycles 4,800 to 4,803 (one per phase of the
-beat frame), at rest and at +-2.2 m/s, and measures the position's offset
+beat frame, named 4,800 to 4,803 in the tables), at rest and at +-2.2 m/s, and measures the position's offset
 against a run without the upset once the output filter has settled
 (``doc/verification.rst``, section "Upset injection"). It failed, as it must:
 
@@ -85,8 +85,9 @@ a neighbour on its leaf in that neighbour's chain; chains 0 to 6 now hold
 Layout runs
 -----------
 
-The first patch built balanced XOR trees. Its routed timing missed by 0.785 ns
-at the slow corner, into ``step_parity``: ``rel - rel_prev`` is a ripple
+The first patch (262 cells, before the error history was added) built
+balanced XOR trees. Its routed timing missed by 0.785 ns at the slow corner,
+into ``step_parity``: ``rel - rel_prev`` is a ripple
 subtraction whose bit 15 settles about 7.0 ns after the clock edge, and five
 XOR levels and a long wire followed it.
 
@@ -188,6 +189,11 @@ Not checked here
   outside the scheme.
 * An upset of a lower bit of ``rel``, ``pm`` or ``pr`` whose two cancelling
   steps straddle a preset load leaves the second step alone, unflagged. The
-  plan lists this gap; the simulation above never presets near an upset.
+  plan lists this gap. ``make eco3-upsets-preset`` upsets every bit from four
+  cycles before a preset's load to its load cycle: it finds the gap in 140 of
+  1,785 upsets, at most a quarter fringe (``pm[30]`` at rest, two cycles
+  before the load), and every lasting offset of a checked register keeps
+  INVALID set; on ECO 2, 70 offsets of up to a fringe show no flag
+  (``doc/verification.rst``, section "Upsets just before a preset").
 * The kit's extra DRC rules on this revision's GDS are in
   ``runs/eco3_extra_rules.rst``.

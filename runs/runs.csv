@@ -27,3 +27,6 @@ lost-fringe flag patch on the loop clamp; 49 cells; flow extraction,0.112,0.000,
 release 1.0; make signoff in a clean checkout of 0881f44; base,0.147,0.000,0.104,0,0,1098930
 release 1.0; make signoff in a clean checkout of 0881f44; loop clamp,0.147,0.000,0.104,,0,1099970
 release 1.0; make signoff in a clean checkout of 0881f44; loop clamp and lost-fringe flag,0.146,0.000,0.103,,0,1100600
+step path checks patch on the lost-fringe flag; 262 cells in balanced XOR trees, before the error history; flow extraction,-0.785,-1.369,0.089,,0,
+step path checks patch on the lost-fringe flag; 271 cells; trees in settling order; flow extraction,0.072,0.000,0.089,,0,1105331
+step path checks; signoff run --record on the working build; sign-off timing,0.101,0.000,0.102,,0,1105331

@@ -23,6 +23,8 @@ module upset_tb;
   localparam logic [31:0] COMMAND_PRESET = 32'h0000_0010;
   localparam logic [31:0] IRQ_ENABLE_RESET = 32'h0000_0007;
   localparam logic [39:0] PRESET_VALUE = 40'h10_0000_0000;
+  localparam logic [39:0] SECOND_PRESET_VALUE = 40'h20_0000_0000;
+  localparam int LATE_CYCLES = 600;
 
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -86,6 +88,8 @@ module upset_tb;
   int    upset_cycle;
   int    record_cycle;
   int    end_cycle;
+  int    preset_write_cycle;
+  int    preset_expected;
   int    errors = 0;
   int    core_cycle = -1;
   int    edges_since_release = -1;
@@ -292,14 +296,42 @@ module upset_tb;
     end
   end
 
+  // Second preset of axis 0
+  // The copies load the preset at the end of the cycle in which preset_load is high. That cycle rests on the
+  // bus and the crossing, so a run without an upset finds it and every upset run must see the same one.
+  int   preset_cycle = -1;
+  logic invalid_late = 1'bx;
+  logic invalid_end = 1'bx;
+
+  always @(negedge core_clk) begin
+    if (preset_write_cycle > 0 && core_cycle >= preset_write_cycle) begin
+      if ($isunknown(dut.g_axis[0].u_axis.u_unwrap.preset_load))
+        fail("preset_load of axis 0 unknown");
+      else if (dut.g_axis[0].u_axis.u_unwrap.preset_load === 1'b1) begin
+        if (preset_cycle >= 0)
+          fail($sformatf("second preset loads again, first in cycle %0d", preset_cycle));
+        else
+          preset_cycle = core_cycle;
+        if (preset_expected >= 0 && core_cycle != preset_expected)
+          fail($sformatf("second preset loads in cycle %0d, in the run without an upset in cycle %0d", core_cycle,
+                         preset_expected));
+      end
+    end
+  end
+
   // Stream of axis 0
   // Every beat's velocity must be the model's. Once INVALID has cleared, the position must stay the model's
-  // plus the constant that the preset set, up to the upset, and in a run without one up to the end.
+  // plus the constant that the preset set, up to the upset, and in a run without one up to the end. With a
+  // second preset the first constant holds up to its command, and a run without an upset tracks a second
+  // constant once INVALID has cleared again.
   int          record_file;
   int          beats_recorded = 0;
   int          beats_tracked = 0;
+  int          beats_retracked = 0;
   logic        tracking = 1'b0;
+  logic        retracking = 1'b0;
   logic [39:0] model_offset;
+  logic [39:0] second_offset;
   logic [63:0] beat;
   logic [65:0] model;
   int          beat_index;
@@ -321,12 +353,67 @@ module upset_tb;
                          model[39:0], model_offset));
         beats_tracked++;
       end
+      if (retracking && beat_index < case_beats) begin
+        if (beats_retracked == 0)
+          second_offset = beat[39:0] - model[39:0];
+        else if (beat[39:0] - model[39:0] !== second_offset)
+          fail($sformatf("beat %0d: position %h, model %h, offset %h after the second preset", beat_index,
+                         beat[39:0], model[39:0], second_offset));
+        beats_retracked++;
+      end
       if (core_cycle >= record_cycle) begin
         $fdisplay(record_file, "%0d %h %b", core_cycle, beat[39:0], pos_tuser[1:0]);
         beats_recorded++;
       end
     end
   end
+
+  // Upset right after the edge that starts its cycle
+  // The cycle count and wait_core_cycle both wake on the rising edge, and in the runs without a second preset the
+  // wait sees the count before it steps, so their upsets land one cycle after the one named. Against a preset the
+  // upset must land in the named cycle, so we find the cycle before it at a falling edge, where the count is
+  // settled, and keep the older timing for the runs without a preset.
+  task automatic upset_in_cycle();
+    if (preset_write_cycle > 0) begin
+      @(negedge core_clk);
+      while (core_cycle < upset_cycle - 1) @(negedge core_clk);
+      @(posedge core_clk);
+      #0.5;
+      if (core_cycle != upset_cycle) fail($sformatf("upset meant for cycle %0d", upset_cycle));
+    end else begin
+      wait_core_cycle(upset_cycle);
+      #0.5;
+    end
+    if (dut.g_axis[0].u_axis.st_invalid !== 1'b0 || dut.g_axis[0].u_axis.st_mismatch !== 1'b0 || irq !== 1'b0)
+      fail($sformatf("before the upset INVALID %b, MISMATCH %b, irq %b", dut.g_axis[0].u_axis.st_invalid,
+                     dut.g_axis[0].u_axis.st_mismatch, irq));
+    if (beats_tracked < 50) fail($sformatf("only %0d beats tracked before the upset", beats_tracked));
+    lost_fringe_before = dut.g_axis[0].u_axis.st_lost_fringe;
+    if (register_name != "none") upset();
+    upset_done = 1'b1;
+  endtask
+
+  // The command is written from a fixed cycle, and the bus and the crossing then set the cycle it loads in.
+  task automatic second_preset();
+    wait_core_cycle(preset_write_cycle);
+    tracking = 1'b0;
+    reg_write(ADDR_COMMAND, COMMAND_PRESET);
+    while (preset_cycle < 0 && core_cycle < preset_write_cycle + 200) @(posedge core_clk);
+    if (preset_cycle < 0) begin
+      fail($sformatf("second preset not loaded 200 cycles after its command in cycle %0d", preset_write_cycle));
+      finish_run();
+    end
+    if (end_cycle < preset_cycle + LATE_CYCLES + 400) begin
+      fail($sformatf("run ends in cycle %0d, too soon after the second preset in cycle %0d", end_cycle,
+                     preset_cycle));
+      finish_run();
+    end
+
+    wait_core_cycle(preset_cycle + LATE_CYCLES);
+    #0.5;
+    invalid_late = dut.g_axis[0].u_axis.st_invalid;
+    if (register_name == "none" && invalid_late === 1'b0) retracking = 1'b1;
+  endtask
 
   // Run
   logic [31:0] read_data;
@@ -341,7 +428,15 @@ module upset_tb;
     if (!$value$plusargs("end=%d", end_cycle)) end_cycle = 8000;
     if (!$value$plusargs("record_from=%d", record_cycle)) record_cycle = upset_cycle - 160;
     if (!$value$plusargs("record=%s", record_path)) record_path = "beats.txt";
+    if (!$value$plusargs("preset_write=%d", preset_write_cycle)) preset_write_cycle = 0;
+    if (!$value$plusargs("preset_at=%d", preset_expected)) preset_expected = -1;
     load_case();
+    if (preset_write_cycle > 0 && (preset_write_cycle < record_cycle
+                                   || (preset_expected >= 0 && upset_cycle > preset_expected))) begin
+      fail($sformatf("second preset written in cycle %0d and loaded in cycle %0d do not fit an upset in cycle %0d and a record from cycle %0d",
+                     preset_write_cycle, preset_expected, upset_cycle, record_cycle));
+      finish_run();
+    end
     if (end_cycle > case_cycles || upset_cycle >= end_cycle - 1000 || record_cycle > upset_cycle) begin
       fail($sformatf("record from cycle %0d, upset in cycle %0d and end in cycle %0d do not fit the case of %0d cycles",
                      record_cycle, upset_cycle, end_cycle, case_cycles));
@@ -382,19 +477,21 @@ module upset_tb;
     invalid_clear_cycle = core_cycle;
     tracking = 1'b1;
 
-    // Upset right after the edge that starts its cycle
-    wait_core_cycle(upset_cycle);
-    #0.5;
-    if (dut.g_axis[0].u_axis.st_invalid !== 1'b0 || dut.g_axis[0].u_axis.st_mismatch !== 1'b0 || irq !== 1'b0)
-      fail($sformatf("before the upset INVALID %b, MISMATCH %b, irq %b", dut.g_axis[0].u_axis.st_invalid,
-                     dut.g_axis[0].u_axis.st_mismatch, irq));
-    if (beats_tracked < 50) fail($sformatf("only %0d beats tracked before the upset", beats_tracked));
-    lost_fringe_before = dut.g_axis[0].u_axis.st_lost_fringe;
-    if (register_name != "none") upset();
-    upset_done = 1'b1;
+    // Value of the second preset
+    if (preset_write_cycle > 0) begin
+      reg_write(ADDR_PRESET_LO, SECOND_PRESET_VALUE[31:0]);
+      reg_write(ADDR_PRESET_HI, {24'h0, SECOND_PRESET_VALUE[39:32]});
+    end
+
+    // Upset, and the second preset beside it
+    fork
+      upset_in_cycle();
+      if (preset_write_cycle > 0) second_preset();
+    join
 
     wait_core_cycle(end_cycle);
     @(posedge core_clk);
+    invalid_end = dut.g_axis[0].u_axis.st_invalid;
     $fclose(record_file);
     $display("upset %s bit %0d case %s cycle %0d: mismatch %b irq %b invalid %b lost_fringe %b%s",
              register_name, upset_bit, case_name, upset_cycle, seen_mismatch, seen_irq, seen_invalid,
@@ -403,6 +500,12 @@ module upset_tb;
              invalid_clear_cycle, beats_tracked, model_offset,
              $signed(beats_mem[(upset_cycle - 2) / 4][63:40]));
     $display("recorded %0d beats from cycle %0d", beats_recorded, record_cycle);
+    if (preset_write_cycle > 0) begin
+      $display("second preset: written from cycle %0d, loaded in cycle %0d, INVALID %b %0d cycles later and %b at the end",
+               preset_write_cycle, preset_cycle, invalid_late, LATE_CYCLES, invalid_end);
+      if (register_name == "none")
+        $display("retracking: %0d beats at model offset %h after the second preset", beats_retracked, second_offset);
+    end
     finish_run();
   end
 
