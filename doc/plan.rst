@@ -301,6 +301,7 @@ Register             Added flop             Check
 ``rel``              ``rel_top_twin``       twin of bit 15
 ``rel_prev``         ``rel_prev_parity``    parity of its input ``rel``
 ``step``             ``step_parity``        parity of its input ``rel - rel_prev``
+(any error)          ``check_history[1:0]`` the error of the two cycles before
 ==================== ====================== ============================================
 
 In the notation of "Datapath arithmetic", with ``^x`` the XOR of all bits of

@@ -30,3 +30,7 @@ release 1.0; make signoff in a clean checkout of 0881f44; loop clamp and lost-fr
 step path checks patch on the lost-fringe flag; 262 cells in balanced XOR trees, before the error history; flow extraction,-0.785,-1.369,0.089,,0,
 step path checks patch on the lost-fringe flag; 271 cells; trees in settling order; flow extraction,0.072,0.000,0.089,,0,1105331
 step path checks; signoff run --record on the working build; sign-off timing,0.101,0.000,0.102,,0,1105331
+release 1.1; make signoff in a clean checkout of 041308a; base,0.147,0.000,0.104,0,0,1098930
+release 1.1; make signoff in a clean checkout of 041308a; loop clamp,0.147,0.000,0.104,,0,1099970
+release 1.1; make signoff in a clean checkout of 041308a; loop clamp and lost-fringe flag,0.146,0.000,0.103,,0,1100600
+release 1.1; make signoff in a clean checkout of 041308a; step path checks,0.101,0.000,0.102,,0,1105331
