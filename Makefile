@@ -9,6 +9,7 @@ include flow/views.mk
 include eco/eco.mk
 include eco/upsets.mk
 include eco/layout.mk
+include flow/compact.mk
 include tools/eco_equiv.mk
 
 .PHONY: cases cases-check bench signoff-function ci signoff release signoff-release signoff-base-checks

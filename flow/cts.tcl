@@ -1,6 +1,6 @@
 # Clock trees
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)
 set database $::env(PLACE_DB)

@@ -1,6 +1,6 @@
 # Skew, setup and hold repair behind the clock trees, and detailed placement
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)
 set database $::env(TREES_DB)
@@ -23,9 +23,10 @@ set_mode func
 estimate_parasitics -placement
 
 # Loop recurrences
-# As in placement, the paths into the phase and integrator registers are bounded 2.2 ns inside the clock in this
-# session alone, so that repair keeps the reserve for the loop clamp.
-set_max_delay [expr {7.5 - 0.25 - 2.2}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
+# As in placement, the paths into the phase and integrator registers are bounded loop_reserve inside the clock in
+# this session alone, so that repair keeps the reserve for a later loop change.
+if {![info exists loop_reserve]} { set loop_reserve 2.2 }
+set_max_delay [expr {7.5 - 0.25 - $loop_reserve}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
 
 # Setup and hold at both corners and in both modes
 # Hold gets a margin because the SRAM inputs ask for up to 0.35 ns of hold at the fast corner and their pins sit

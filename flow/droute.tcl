@@ -1,6 +1,6 @@
 # Detailed routing
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)
 set database $::env(GROUTE_DB)
@@ -15,7 +15,8 @@ detailed_route -output_drc $out/droute_drc.rpt -bottom_routing_layer $bottom_lay
 # Repair on extracted wires
 # Routed wires to far loads come out longer than their global routes, most of all on the reference phase, which
 # every axis reads. The loop reserve is bounded here as in the earlier repairs.
-set_max_delay [expr {7.5 - 0.25 - 2.2}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
+if {![info exists loop_reserve]} { set loop_reserve 2.2 }
+set_max_delay [expr {7.5 - 0.25 - $loop_reserve}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
 # The read-back holding register takes the lost-fringe flag as a new status bit, behind the selector's decode, so its
 # inputs from the fabric's selector keep 0.3 ns of the crossing's bound in reserve.
 set_max_delay [expr {7.5 - 0.3}] -ignore_clock_latency -from [get_clocks fab_clk] \

@@ -1,6 +1,6 @@
 # Fill cells, checks of the routed layout and the final views
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)
 set database $::env(DROUTE_DB)

@@ -1,6 +1,6 @@
 # Floorplan of atrium_pm
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 source $::env(FLOW_DIR)/read_kit.tcl
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)

@@ -20,6 +20,11 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+# The derivative's synthesis names its own script (flow/compact.mk).
+SYNTH_SCRIPT_FILES = tools/synth.tcl tools/tools.mk
+ifdef LEVEL_TOOLS
+include $(LEVEL_TOOLS)
+endif
 
 SYNTH_DIR = $(BUILD)/synth
 COUNTS_DIR = $(BUILD)/synth_counts
@@ -30,13 +35,16 @@ ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
 PLATFORM_LEF = $(PLATFORM_DIR)/lef
 SRAM_LEFS = $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-FLOW_COMMON = flow/settings.tcl flow/read_kit.tcl
-SCENES_COMMON = flow/settings.tcl flow/read_scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+FLOW_COMMON = $(FLOW_SETTINGS) flow/read_kit.tcl
+SCENES_COMMON = $(FLOW_SETTINGS) flow/read_scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCENES_ENV = SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) RC_TCL=$(RC_TCL)
 KIT_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
 	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 export FLOW_DIR = flow
 export FLOW_THREADS
+# The settings of the level that the flow builds: the base's, or the derivative's from flow/compact.mk
+FLOW_SETTINGS ?= flow/settings.tcl
+export FLOW_SETTINGS
 
 # A stage runs again only when the content of its inputs changed. A newer date alone just touches its result, so
 # that the stages behind it check their own inputs in turn.
@@ -66,7 +74,7 @@ route-pictures: $(FINAL_DIR)/atrium_pm.png $(FINAL_DIR)/atrium_pm_small.png
 # Synthesis
 # The constraints source the sign-off's helper for the mean clock arrival, so its content is an input too.
 SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
-$(SYNTH_DIR)/atrium_pm.v: $(RTL) $(SDC_FUNC) $(SIGNOFF_SDC_HELPER) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/atrium_pm.v: $(RTL) $(SDC_FUNC) $(SIGNOFF_SDC_HELPER) $(SYNTH_SCRIPT_FILES)
 	@mkdir -p $(@D)
 	@$(unchanged) || { rm -rf $(@D)/stages; $(SYNTHESIZE) $(@D) $(SDC_FUNC) flat $(RTL) > $(@D)/synth.log 2>&1 && $(stamp) || $(failed); }
 
@@ -78,10 +86,10 @@ $(COUNTS_DIR)/cell_counts.txt: $(RTL) $(SDC_FUNC) tools/synth.tcl flow/cell_coun
 	@cat $@
 
 # Floorplan
-$(FLOORPLAN_DIR)/outline.tcl: $(SYNTH_DIR)/atrium_pm.v flow/size_outline.py flow/settings.tcl
+$(FLOORPLAN_DIR)/outline.tcl: $(SYNTH_DIR)/atrium_pm.v flow/size_outline.py $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	@$(unchanged) || { python3 flow/size_outline.py $< --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
-		$(addprefix --lef ,$(SRAM_LEFS)) --settings flow/settings.tcl --tcl $@ --report $(@D)/outline.txt && $(stamp) || $(failed); }
+		$(addprefix --lef ,$(SRAM_LEFS)) --settings $(FLOW_SETTINGS) --tcl $@ --report $(@D)/outline.txt && $(stamp) || $(failed); }
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/atrium_pm.v $(FLOORPLAN_DIR)/outline.tcl $(SDC_FUNC) $(FLOW_COMMON) \
 		flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/copy_regions.tcl flow/register_file_region.tcl
@@ -168,24 +176,24 @@ route-pictures: $(FINAL_DIR)/atrium_pm_units.png
 CLOCK_DB ?= $(FINAL_DIR)/atrium_pm.odb
 CLOCK_SPEF ?= $(FINAL_DIR)/atrium_pm.spef
 CLOCK_REPORTS = $(foreach corner,slow typ fast,$(dir $(CLOCK_DB))clocks_$(corner).txt)
-$(dir $(CLOCK_DB))clocks_%.txt: $(CLOCK_DB) $(CLOCK_SPEF) $(SDC_FUNC) flow/settings.tcl flow/report_clocks.tcl
+$(dir $(CLOCK_DB))clocks_%.txt: $(CLOCK_DB) $(CLOCK_SPEF) $(SDC_FUNC) $(FLOW_SETTINGS) flow/report_clocks.tcl
 	@$(unchanged) || { CORNER=$* CLOCK_DB=$< CLOCK_REPORT=$@ SDC_FUNC=$(SDC_FUNC) RC_TCL=$(RC_TCL) \
 		$(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(LAYOUT) flow/report_clocks.tcl > $(@:.txt=.log) 2>&1 && $(stamp) || $(failed); }
 
 # A late change's revision may add CLOCK_ADDED_SINKS flops to each reserved leaf.
 CLOCK_ADDED_SINKS ?= 0
 check-clocks: $(CLOCK_REPORTS)
-	python3 scripts/check_clocks.py --settings flow/settings.tcl --added-sinks $(CLOCK_ADDED_SINKS) $(CLOCK_REPORTS)
+	python3 scripts/check_clocks.py --settings $(FLOW_SETTINGS) --added-sinks $(CLOCK_ADDED_SINKS) $(CLOCK_REPORTS)
 
 # The check must fail on trees that break its limits: a reserved leaf with seven sinks, a clock net with nine.
 check-clocks-bad: $(CLOCK_REPORTS)
 	python3 scripts/make_bad_clock_report.py $(dir $(CLOCK_DB))clocks_typ.txt $(BUILD)/bad_clocks_typ.txt
-	@if python3 scripts/check_clocks.py --settings flow/settings.tcl --added-sinks $(CLOCK_ADDED_SINKS) $(dir $(CLOCK_DB))clocks_slow.txt $(BUILD)/bad_clocks_typ.txt \
+	@if python3 scripts/check_clocks.py --settings $(FLOW_SETTINGS) --added-sinks $(CLOCK_ADDED_SINKS) $(dir $(CLOCK_DB))clocks_slow.txt $(BUILD)/bad_clocks_typ.txt \
 		$(dir $(CLOCK_DB))clocks_fast.txt > $(BUILD)/bad_clocks.log; then echo "check_clocks passed trees that break its limits"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/bad_clocks.log; echo "check_clocks rejects the bad trees, as it must"; fi
 
 # Utilization of the routed design as the plan defines it
-UTILIZATION_CHECK = python3 scripts/check_utilization.py --settings flow/settings.tcl --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+UTILIZATION_CHECK = python3 scripts/check_utilization.py --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(addprefix --lef ,$(SRAM_LEFS))
 UTILIZATION_DEF ?= $(FINAL_DIR)/atrium_pm.def
 check-utilization: $(UTILIZATION_DEF)
@@ -204,7 +212,7 @@ signoff-full: $(FINAL_DIR)/atrium_pm.def $(FINAL_DIR)/atrium_pm.gds $(SYNTH_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_full
 
 # Floorplan and scan targets held on a placed DEF
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --lef $(PLATFORM_LEF)/sg13g2_tech.lef \
 	--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
 CHECK_DEF ?= $(PLACE_DIR)/place.def
 

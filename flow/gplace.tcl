@@ -1,6 +1,6 @@
 # Global placement and scan stitching
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 source $::env(FLOW_DIR)/read_kit.tcl
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)

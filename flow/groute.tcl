@@ -1,6 +1,6 @@
 # Global routing, repair on its wires and antenna repair
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)
 set database $::env(CTS_DB)
@@ -22,7 +22,8 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 # Repair on routed estimates
 # Routes between the bands and the north edge go round the SRAM strips, so they come out far longer than their
 # placement estimate.
-set_max_delay [expr {7.5 - 0.25 - 2.2}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
+if {![info exists loop_reserve]} { set loop_reserve 2.2 }
+set_max_delay [expr {7.5 - 0.25 - $loop_reserve}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
 # The read-back holding register takes the lost-fringe flag as a new status bit, behind the selector's decode, so its
 # inputs from the fabric's selector keep 0.3 ns of the crossing's bound in reserve.
 set_max_delay [expr {7.5 - 0.3}] -ignore_clock_latency -from [get_clocks fab_clk] \

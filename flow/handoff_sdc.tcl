@@ -1,7 +1,7 @@
 # Hand-off constraints: each mode's SDC with its port budgets tied to the register clock pins that carry the mean clock
 # arrival of the routed layout, so that the file stands alone at the chip level
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set database $::env(FINAL_DB)
 set ::clock_tree_built 1

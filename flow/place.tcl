@@ -1,6 +1,6 @@
 # Electrical repair and detailed placement
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 source $::env(FLOW_DIR)/read_kit.tcl
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)
@@ -14,9 +14,11 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # Loop recurrences
-# The phase accumulator and the integrator of every channel keep 2.2 ns of setup slack in reserve for the loop clamp.
-# In this session alone the paths into them are bounded 2.2 ns inside the clock, so that repair works for the reserve.
-set_max_delay [expr {7.5 - 0.25 - 2.2}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
+# The phase accumulator and the integrator of every channel keep loop_reserve of setup slack for a later loop change.
+# Settings that name none are the base's, which keeps 2.2 ns for the loop clamp. In this session alone the paths into
+# them are bounded that far inside the clock, so that repair works for the reserve.
+if {![info exists loop_reserve]} { set loop_reserve 2.2 }
+set_max_delay [expr {7.5 - 0.25 - $loop_reserve}] -to [get_pins -hierarchical {*u_nco.phase*/D *u_nco.integ*/D}]
 
 # Setup repair on estimated wires. Registers with far, late loads, such as the applied loop configuration that every
 # channel reads, may be copied next to their readers.

@@ -1,7 +1,7 @@
 # Clock trees at one corner: every clock net with its sinks and slew, and the insertion delay of every sink
 # The sign-off times one corner in a session, and so does this report, so each pin reads that corner's values alone.
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set corner $::env(CORNER)
 

@@ -1,6 +1,6 @@
 # Routed timing at the slow and fast corners in both modes, on extracted parasitics
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)
 set database $::env(FINAL_DB)

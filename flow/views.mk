@@ -19,7 +19,7 @@ $(2)/atrium_pm.shift.sdc: $(2)/atrium_pm.func.sdc
 $(2)/view.sdc: $(2)/atrium_pm.func.sdc
 	grep -v "^set_driving_cell" $$< > $$@
 
-$(2)/atrium_pm_%.lib: $(1)/atrium_pm.odb $(1)/atrium_pm.spef $(2)/view.sdc flow/views.tcl flow/settings.tcl
+$(2)/atrium_pm_%.lib: $(1)/atrium_pm.odb $(1)/atrium_pm.spef $(2)/view.sdc flow/views.tcl $$(FLOW_SETTINGS)
 	STAGE_DIR=$$(@D) VIEW_CORNER=$$(word 1,$$(subst _, ,$$*)) FINAL_DB=$$< FINAL_SPEF=$(1)/atrium_pm.spef \
 		VIEW_SDC=$(2)/view.sdc $$(LAYOUT) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -20 $$(@D)/views_$$*.log; exit 1; }
 

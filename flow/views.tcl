@@ -1,6 +1,6 @@
 # Hand-off views of the final layout at one corner: its Liberty view, and at the typical corner the LEF abstract
 
-source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_thread_count $::env(FLOW_THREADS)
 set out $::env(STAGE_DIR)
 set corner $::env(VIEW_CORNER)
