@@ -13,7 +13,7 @@ COMPACT_RESET = RESET_DESIGN=$(ECO3_DIR)/src/design.json RESET_RTL=$(ECO3_DIR)/s
 	RESET_DROP=$(ECO3_DIR)/src/rtl/atrium_pm.sv:cnt
 
 .PHONY: compact-synth compact-place compact-groute compact-final compact-timing compact-views compact-pictures \
-	compact-ci-flow compact-checks compact-signoff-full compact-signoff-release compact
+	compact-lock compact-ci-flow compact-checks compact-signoff-full compact-signoff-release compact
 
 compact-synth: eco3-src
 	$(compact_flow) synth
@@ -35,6 +35,10 @@ compact-pictures: compact-final
 	$(compact_flow) route-pictures
 
 compact: compact-final compact-views compact-pictures
+
+# The derivative's lock and design file, as CI runs them
+compact-lock: eco3-src
+	signoff run signoff/atrium_pm_compact.toml --only lock,design --out $(COMPACT_DIR)/signoff_lock
 
 # CI: the flow through placement with its checks, equivalence with the copy's RTL and the early sign-off run
 compact-ci-flow: eco3-src

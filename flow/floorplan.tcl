@@ -179,6 +179,9 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 # Regions go on after the swap, which makes the flops anew.
 source $::env(FLOW_DIR)/copy_regions.tcl
 source $::env(FLOW_DIR)/register_file_region.tcl
+if {[info exists capture_band_rows]} {
+  source $::env(FLOW_DIR)/readback_regions.tcl
+}
 
 # Power grid
 source $::env(FLOW_DIR)/pdn.tcl

@@ -92,7 +92,8 @@ $(FLOORPLAN_DIR)/outline.tcl: $(SYNTH_DIR)/atrium_pm.v flow/size_outline.py $(FL
 		$(addprefix --lef ,$(SRAM_LEFS)) --settings $(FLOW_SETTINGS) --tcl $@ --report $(@D)/outline.txt && $(stamp) || $(failed); }
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(SYNTH_DIR)/atrium_pm.v $(FLOORPLAN_DIR)/outline.tcl $(SDC_FUNC) $(FLOW_COMMON) \
-		flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/copy_regions.tcl flow/register_file_region.tcl
+		flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/copy_regions.tcl flow/register_file_region.tcl \
+		flow/readback_regions.tcl
 	@$(unchanged) || { STAGE_DIR=$(@D) NETLIST=$< OUTLINE_TCL=$(FLOORPLAN_DIR)/outline.tcl SDC_FUNC=$(SDC_FUNC) \
 		$(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 && $(stamp) || $(failed); }
 

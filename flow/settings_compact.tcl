@@ -5,6 +5,7 @@ set utilization_target 0.60
 set outline_aspect 1.5
 set core_margin 7.56
 set growth_allowance 1.11
+set outline_rows 346
 # The gap between a strip's two macros is a channel for routes across the strip, 40 tracks of Metal2 and Metal4.
 # At 10 um it was left one track short after the global route's repair.
 set strip_gap 19.2
@@ -39,6 +40,10 @@ set scan_chains_core 7
 # The register file's region in the north-west corner: its 438 registers take about a third of it
 set register_file_width 420.0
 set register_file_height 190.0
+# The capture SRAMs' data registers along the pin edges, and the read-back holding register in the column
+set capture_band_rows 4
+set readback_width 120.0
+set readback_height 60.0
 
 # Clock tree
 # Every leaf is built with six sinks, two under the kit's fanout limit of 8, so that a flop added later finds room on
@@ -62,8 +67,11 @@ set antenna_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Repair margins
-# The flow extracts with the platform's nominal rules, and sign-off reads 12% more capacitance at the slow corner.
-set cap_margin 15
-set slew_margin 10
-set routed_setup_margin 0.15
+# The flow extracts with the platform's nominal rules, and sign-off reads 12% more capacitance at the slow corner. In
+# the first trials the routed repair's slack and the routed report parted by up to 0.28 ns, on long wires that weak
+# cells drove (an inv_1 into 0.13 pF, a nand2_1 into 0.27 pF at 2.45 ns of slew), so the limits and the setup aim
+# have more margin than the base's.
+set cap_margin 25
+set slew_margin 30
+set routed_setup_margin 0.3
 set routed_hold_margin 0.05
