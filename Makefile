@@ -36,22 +36,26 @@ ci:
 	@scripts/ci_steps.sh $(BUILD)/ci
 
 # Sign-off: the whole flow to GDS and the hand-off views, the sign-off command, and the project's own checks of the
-# targets that the command does not measure, on the final layout and netlist; then the same for both late changes
+# targets that the command does not measure, on the final layout and netlist; then the same for the three late
+# changes and the compact derivative
 FINAL_CHECKS = CHECK_DEF=$(BUILD)/final/atrium_pm.def CHECK_NETLIST=$(BUILD)/final/atrium_pm.v
 
-# The four sign-off runs go side by side at four jobs each, which keeps them within the machine's memory; each
-# revision's own checks follow.
-SIGNOFF_JOBS = 4
-signoff: final gds route-timing views eco1 eco2 eco3 eco1-views eco2-views eco3-views eco1-equiv eco2-equiv eco3-equiv
-	$(MAKE) -j4 signoff-full eco1-signoff-full eco2-signoff-full eco3-signoff-full
+# The five sign-off runs take two jobs each, and at most four run at once, with the fifth starting when one ends.
+# Four runs of release 1.1 at two jobs each peaked at about 37 GB, within the machine's 47 GB with no swap, where four
+# at four jobs had needed 55 GB; the peak of one run at two jobs and of the whole release run are recorded in
+# runs/release_1_2.rst.
+SIGNOFF_JOBS = 2
+signoff: final gds route-timing views eco1 eco2 eco3 eco1-views eco2-views eco3-views eco1-equiv eco2-equiv eco3-equiv compact
+	$(MAKE) -j4 compact-signoff-full signoff-full eco1-signoff-full eco2-signoff-full eco3-signoff-full
 	$(MAKE) signoff-base-checks
 	$(MAKE) eco1-checks
 	$(MAKE) eco2-checks
 	$(MAKE) eco3-checks
+	$(MAKE) compact-checks
 
-# The release bars, on the same builds: nothing may be open.
+# The release bars, on the same builds and in the same schedule: nothing may be open.
 release:
-	$(MAKE) -j4 signoff-release eco1-signoff-release eco2-signoff-release eco3-signoff-release
+	$(MAKE) -j4 compact-signoff-release signoff-release eco1-signoff-release eco2-signoff-release eco3-signoff-release
 
 signoff-release: $(FINAL_DIR)/atrium_pm.def $(FINAL_DIR)/atrium_pm.gds $(SYNTH_DIR)/atrium_pm.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff_release

@@ -31,6 +31,8 @@ step scan-shift make scan-shift
 step scan-shift-bad make scan-shift-bad
 step reset-xcheck make reset-xcheck
 step reset-xcheck-bad make reset-xcheck-bad
+step compact-lock make compact-lock
+step compact-flow make compact-ci-flow
 
 if wait $function_job; then
   echo "PASS  signoff-function"
