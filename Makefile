@@ -62,6 +62,6 @@ signoff-release: $(FINAL_DIR)/atrium_pm.def $(FINAL_DIR)/atrium_pm.gds $(SYNTH_D
 
 signoff-base-checks:
 	$(MAKE) check-clocks check-clocks-bad
-	$(MAKE) check-utilization check-utilization-bad
+	$(MAKE) check-utilization check-utilization-bad check-spare-sites check-spare-sites-bad
 	$(MAKE) $(FINAL_CHECKS) check-floorplan check-floorplan-bad
 	$(MAKE) $(FINAL_CHECKS) scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad

@@ -102,7 +102,8 @@ eco3-signoff-full: $(ECO3_DIR)/final/atrium_pm.def $(ECO3_DIR)/final/atrium_pm.g
 # $(1): the revision's folder, $(2): flops that it added to each reserved clock leaf
 eco_checks = \
 	$(MAKE) CLOCK_DB=$(1)/final/atrium_pm.odb CLOCK_SPEF=$(1)/final/atrium_pm.spef CLOCK_ADDED_SINKS=$(2) check-clocks check-clocks-bad && \
-	$(MAKE) UTILIZATION_DEF=$(1)/final/atrium_pm.def check-utilization check-utilization-bad && \
+	$(MAKE) UTILIZATION_DEF=$(1)/final/atrium_pm.def check-utilization check-utilization-bad check-spare-sites \
+		check-spare-sites-bad && \
 	$(MAKE) CHECK_DEF=$(1)/final/atrium_pm.def CHECK_NETLIST=$(1)/final/atrium_pm.v SCAN_CHAINS=$(1)/final/scan_chains.txt \
 		SCAN_DIR=$(1)/scan XCHECK_DIR=$(1)/xcheck RESET_DESIGN=$(1)/src/design.json RESET_RTL=$(1)/src.files \
 		RESET_DROP=$(1)/src/rtl/atrium_pm.sv:cnt check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad

@@ -46,7 +46,7 @@ compact-ci-flow: eco3-src
 
 compact-checks: compact-final
 	$(compact_flow) check-clocks check-clocks-bad
-	$(compact_flow) check-utilization check-utilization-bad
+	$(compact_flow) check-utilization check-utilization-bad check-spare-sites check-spare-sites-bad
 	$(compact_flow) $(COMPACT_RESET) CHECK_DEF=$(COMPACT_DIR)/final/atrium_pm.def CHECK_NETLIST=$(COMPACT_DIR)/final/atrium_pm.v \
 		check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 

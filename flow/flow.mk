@@ -54,7 +54,7 @@ failed = { rm -f $@ $@.hash; echo "$@ failed, see $(@D)"; exit 1; }
 
 .PHONY: synth synth-counts floorplan gplace place place-timing place-picture check-floorplan check-floorplan-bad \
 	ci-flow ci-flow-checks ci-flow-checks-bad ci-equiv ci-early cts groute droute final gds route-timing route-pictures \
-	check-clocks check-clocks-bad check-utilization check-utilization-bad signoff-full
+	check-clocks check-clocks-bad check-utilization check-utilization-bad check-spare-sites check-spare-sites-bad signoff-full
 
 synth: $(SYNTH_DIR)/atrium_pm.v
 synth-counts: $(COUNTS_DIR)/cell_counts.txt
@@ -206,6 +206,22 @@ check-utilization-bad: $(UTILIZATION_DEF)
 	@if $(UTILIZATION_CHECK) $(BUILD)/bad_utilization.def > $(BUILD)/bad_utilization.log; then \
 		echo "check_utilization passed a core that is too large"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/bad_utilization.log; echo "check_utilization rejects the bad layout, as it must"; fi
+
+# Spare sites beside every loop and unwrap of the routed design. A late change takes about 90 cells an axis, 1,300 um2
+# of sites beside the step path of ECO 3, so each unit must keep 2,000 um2 of fill within 40 um of its registers.
+SPARE_CHECK = python3 scripts/spare_sites.py --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS)) \
+	--margin 40 --least 2000
+check-spare-sites: $(UTILIZATION_DEF)
+	$(SPARE_CHECK) $<
+
+# The check must fail on a layout without the fill around the reference loop.
+check-spare-sites-bad: $(UTILIZATION_DEF)
+	python3 scripts/make_bad_spare_sites.py $< $(BUILD)/bad_spare_sites.def
+	@if $(SPARE_CHECK) $(BUILD)/bad_spare_sites.def > $(BUILD)/bad_spare_sites.log; then \
+		echo "spare_sites passed a layout without spare sites"; exit 1; fi
+	@grep -q "^FAIL loop u_ref " $(BUILD)/bad_spare_sites.log || { echo "the reference loop not failed"; exit 1; }
+	@test "$$(grep -c '^PASS' $(BUILD)/bad_spare_sites.log)" = 6 || { echo "another unit failed"; exit 1; }
+	@grep "^FAIL" $(BUILD)/bad_spare_sites.log; echo "spare_sites rejects the layout without spare sites, as it must"
 
 # The whole sign-off on the final layout; three of them go side by side in make signoff.
 SIGNOFF_JOBS ?= 5

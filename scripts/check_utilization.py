@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Utilization of a routed DEF of atrium_pm: placed standard cells without fill and decap, plus macros, over the core.
 
-The specification asks for 48%, so the check passes when the measured figure rounds to the settings' target in whole
-percent.
+The check passes when the measured figure rounds to the settings' target in whole percent: 48% for the base and its
+late changes, 60% for the compact derivative.
 """
 import argparse
 import re
