@@ -375,3 +375,95 @@ SRAMs. A finding stays open until its run has landed.
        and the upset-injection simulation.
      - closed: the ``inject`` run passes on the ECO 3 RTL, and every detected
        step path upset on ECO 3 also sets INVALID
+
+Review of the compact derivative
+--------------------------------
+
+The plan for a derivative on a smaller outline (:doc:`plan`, section "Compact
+derivative") was reviewed in the same way, against the requirements, the whole
+plan, the release records and the flow's settings. The findings concern the
+sizing of the outline, the density that it leaves, the memory of the release
+runs, the inputs of the released stages and the loop reserve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-28
+     - high
+     - Sizing the die from ECO 3's routed layout, the base's netlist with 419
+       patch cells, misses the cells that a synthesis of ECO 3's RTL adds.
+       That synthesis gave 62,069 cells, 1,262 more than the base, about
+       1,120,000 um2 once routed. Under a cap of 2.65 mm2 that is 60.7%, which
+       the utilization check, rounding to whole percent, fails.
+     - The outline is sized from the derivative's own netlist with
+       ``flow/size_outline.py`` and frozen only after a trial to global route.
+       The locked cap is 2,690,000 um2, and the utilization check holds the
+       routed design to 60%.
+     - The outline script's printout on the derivative's netlist, the trial's
+       global route, ``make compact-checks`` (utilization) and the die area
+       goal of ``atrium_pm_compact``.
+     - STATUS_28
+   * - DR-29
+     - high
+     - A density of 53% leaves out the 30 um halos and the gap of each strip
+       (about 209,000 um2) and the reduced-density bands along the pin edges
+       and beside the strips (about 156,000 um2). The free rows must then hold
+       about 58% against a global placement target of 0.62, about 4 points of
+       room where the base had 20, at the strips' west ends where the base
+       congested first.
+     - The derivative has its own settings file with its own placement density
+       (0.70), limits and regions, set from the trial's congestion map,
+       placement picture and worst paths. The outline is frozen only after a
+       trial with no global-route overflow after repair.
+     - The trial record (``runs/compact_trial.rst``) with its congestion and
+       placement pictures, and the routing checks of the derivative's
+       sign-off.
+     - STATUS_29
+   * - DR-30
+     - medium
+     - Release 1.1's four sign-off runs at four jobs each needed about 55 GB
+       on the 47 GB machine, 8 GB of it in a swap file set up for the run. A
+       fifth configuration and a whole flow on top need about 68 GB, and a
+       check that is stopped for memory fails the run.
+     - ``make signoff`` and ``make release`` run the five configurations at two
+       jobs each, at most four at once, so that the peak stays inside the
+       machine's memory with no swap.
+     - The release 1.2 run record, with the peak of one sign-off run at two
+       jobs and the peak and time of the release run.
+     - STATUS_30
+   * - DR-31
+     - medium
+     - ``flow/settings.tcl`` holds the base's 48% target, its 387 rows and
+       every density, every stage of the base hashes it, and the utilization
+       check reads its target from it. Editing it for the derivative rebuilds
+       the base from the floorplan with another DEF and fails the utilization
+       check of all four released revisions.
+     - The derivative has its own settings file (``flow/settings_compact.tcl``)
+       and build folder (``build/compact``), fed to the same scripts through
+       ``FLOW_SETTINGS``. ``flow/settings.tcl`` and the synthesis script stay
+       as released.
+     - Release 1.2's comparison of the netlist hash and the four final DEFs
+       with release 1.1's.
+     - STATUS_31
+   * - DR-32
+     - medium
+     - The base bounds the paths into the integrators 2.2 ns inside the clock
+       as a reserve for the loop clamp. In the derivative the clamp is in the
+       RTL, its compares reading the integrator sum after the adder, so the
+       bound falls on the clamp itself. The base kept 2.52 ns, so the clamp
+       would have to cost under 0.3 ns, or all four loops are upsized for a
+       bound that sign-off does not hold.
+     - The derivative takes its bound from its first synthesis: 5.75 ns in
+       synthesis and a reserve of 1.0 ns in every repair
+       (``loop_reserve``), and the plan states the reserve that a later loop
+       change can count on.
+     - The derivative's placed and routed slack on both recurrences of every
+       channel, in the trial and sign-off records.
+     - STATUS_32

@@ -41,6 +41,39 @@ The views of each revision are built by ``make`` in ``build/views`` (base),
 ``build/eco1/views`` (loop clamp alone), ``build/eco2/views`` (both changes of
 release 1.0) and ``build/eco3/views`` (release 1.1).
 
+Compact derivative
+------------------
+
+Release 1.2 adds the compact derivative, ``atrium_pm_compact``, for a later
+tapeout of the chip. Its function, ports and registers are those of release
+1.1's revision with all three changes, and its views, in
+``build/compact/views``, carry the same module name, ``atrium_pm``. It is laid
+out anew on a smaller outline, so its pins, grid and timing views differ from
+those of the four other revisions, and a chip takes one or the other.
+
+======================== ================================ ================================
+Figure                   release 1.1 (ECO 3)              compact derivative
+======================== ================================ ================================
+die                      2,216.97 x 1,477.98 um           1,984.50 x 1,323.00 um
+core                     2,201.76 x 1,462.86 um           1,968.96 x 1,307.88 um
+utilization              48.35%                           59.79%
+ADC pins, west, Metal3   channel 0 at y 756.00 to 802.20,  channel 0 at y 678.30 to 724.50,
+                         1 at 228.48 to 274.68,            1 at 202.02 to 248.22,
+                         2 at 675.78 to 721.98,            2 at 598.50 to 644.70,
+                         3 at 1,203.72 to 1,249.92         3 at 1,073.10 to 1,119.30
+``core_clk``, west       y 739.20                          y 661.50
+streams, east, Metal3    axis 0 at y 57.12 to 278.88,      axis 0 at y 30.66 to 252.42,
+                         1 at 544.74 to 766.50,            1 at 465.36 to 687.12,
+                         2 at 1,032.36 to 1,254.12         2 at 901.74 to 1,123.50
+north pins, Metal4       x 27.36 to 516.96, 4.8 um pitch   x 27.84 to 517.44, 4.8 um pitch
+scan pins, south, Metal4 x 27.36 to 2,080.80               x 27.84 to 1,863.36
+supply straps            TopMetal1, 2.2 um at 75.6 um      the same
+======================== ================================ ================================
+
+Pins are listed by their centres, in um from the die's lower-left corner. Every
+pin keeps its edge, layer and order. FIGURES_COMPACT
+
+
 Power
 -----
 

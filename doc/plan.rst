@@ -593,8 +593,8 @@ the slow corner, against about 0.4 ns at the fast corner. The need grows with
 the slew at the macro's clock pin. The paths into the macros are slower at the
 slow corner by more than the difference, so the fast corner still gives the
 smaller hold slack on them. Hold repair meets the need with delay cells along
-the pin edges, inside the 30 um keep-out band below each strip, and the
-sign-off checks hold at every corner. In the sign-off of release 1.0 the worst
+the pin edges, 60 to 100 um below each strip (298 of the base's 386 delay
+cells), and the sign-off checks hold at every corner. In the sign-off of release 1.0 the worst
 hold slack was +0.334 ns at the slow corner and +0.104 ns at the fast one
 (``runs/release_1_0.rst``).
 
@@ -611,3 +611,139 @@ channel's input register ``x0``, placed near the west edge. The streams leave
 from the beat registers of ``pm_stream`` and must be valid 3.4 ns before the
 next edge. The AHB-Lite ports and ``irq`` have 9 ns each way on the fabric
 clock, and every output is driven from a flop.
+
+Compact derivative
+------------------
+
+The compact derivative, ``atrium_pm_compact`` in sign-off, is the block for a
+later tapeout of the receiver chip at a lower die cost. It is release 1.1's
+newest revision, the base with the loop clamp, the lost-fringe flag and the
+step path checks, on a 3:2 outline at 60% utilization instead of 48%. The die
+is 2.625 mm2 instead of 3.277 mm2, 19.9% less block area in every receiver
+chip. The top module and every port are ``atrium_pm``'s, and every other target
+of the specification stays as it is.
+
+Its sources are the copy that the three late changes' patches make
+(``build/eco3/src``), with no edit. Unlike the late changes it is not a patch:
+the whole flow builds it from that RTL (``make compact``), with its own
+settings file, ``flow/settings_compact.tcl``, in its own build folder,
+``build/compact``. The stage scripts are the base's and read whichever settings
+file make names. ``flow/settings.tcl`` and the base's synthesis script are the
+released ones, so the base and the three late changes rebuild byte for byte.
+
+Outline
+^^^^^^^
+
+``flow/size_outline.py`` sizes the derivative from its own netlist with the
+base's allowance of 11% for the clock trees and repair:
+
+================================================ ==================
+Quantity                                         Value
+================================================ ==================
+standard cells after synthesis                   60,317 (882,326 um2)
+flops that become scan flops                     7,486 (+108,661 um2)
+standard-cell area to plan for                   1,099,996 um2
+six SRAM macros                                  452,103 um2
+core area at 60% utilization                     2,586,832 um2 (348 rows)
+core as frozen (346 rows of 4,102 sites)         1,968.96 x 1,307.88 um
+die (3:2)                                        1,984.50 x 1,323.00 um
+================================================ ==================
+
+The first trial used the 348 rows that the script gave. Its routed cells took
+1,090,926 um2, an allowance of 10.1%, so the utilization came to 59.23%,
+which rounds to 59% and fails the check. With two rows fewer the same cells
+give 59.9%, so the settings freeze the outline at 346 rows
+(``outline_rows``). The routed derivative holds 1,087,662 um2 of standard
+cells, (1,087,662 + 452,103) / 2,575,163 = 59.79%. The die of 2,625,494 um2 is
+under the 2,690,000 um2 that the limits allow, which leave about 1% for the
+derivative's own later changes.
+
+Density
+^^^^^^^
+
+The floorplan keeps the base's halos, strip gap and bands, so the room that
+they take is nearly the same, while the rows between them shrink:
+
+================================================ ==================
+Area of the core                                 um2
+================================================ ==================
+core                                             2,575,163
+macros                                           452,103
+halos and strip gaps beyond the macros           about 208,000
+bands below the macros and beside the strips     about 152,000
+rows without a limit                             about 1,763,000
+================================================ ==================
+
+The router's detailed placement and fill take the two kinds of band as full
+keep-outs (``flow/README.rst``), so the cells fill the free rows to 61.7%,
+against 45.7% in the base (both measured on the routed layouts). The base's global placement density of 0.62
+left no room to spread: in a trial at 0.62 the read-back crossing missed by
+0.88 ns after the repair at global route. The derivative places at 0.70,
+which met it with 0.13 ns.
+
+Floorplan
+^^^^^^^^^
+
+The bands, strips, pins and the register file's region are the base's, scaled
+to the smaller core by the same scripts. A band is 434.7 um tall, and the
+macro-free column west of the strips is 745 um wide. The first trial showed
+what changes at this size (``runs/compact_trial.rst``). Band 0 could no longer
+hold its axis: its channel front end and arctangent took the rows under strip
+0, and half of its back end, its capture data registers among them, went over
+the strip into band 1 and 2, drawn there by the read-back holding register,
+which placement had put under strip 2. The capture SRAM's read then reached
+its register over 300 to 600 um of wire, and the capture words of axes 0 and 1
+crossed strips 0 and 1 through the gaps between their macros, the two places
+where the global route congested.
+
+Two regions fix that. Each capture SRAM's 64 data registers are held in a band
+of four rows, 784 um long, just below the keep-outs under the macro, so the
+read reaches a register beside the pins and the word leaves westwards under
+its own strip. The read-back holding register (64 data bits and the error bit)
+is held in a region of 120 x 60 um in the column, west of the middle strip's
+channel, so that no capture word crosses a strip on its way there
+(``flow/readback_regions.tcl``). Placed setup rose from +0.36 to +0.63 ns (with the
+two rows fewer of the frozen outline). About 350 of axis 0's 1,025 back-end
+registers, its correction output, data age and stream, still lie over strip 0
+in band 1, and its stream reaches its pins through strip 0's gap.
+
+The rest was judged from the same trials and kept:
+
+* Strip order and gap. The 2P macro stays west of the 1P, and the gap stays
+  19.2 um. The congestion left after the regions lies at the gap mouths, so a
+  narrower gap would overflow there, and a wider one comes out of the column,
+  which has 45 um to spare over the 700 um that the floorplan check holds.
+* Halos. The SRAMs have every pin on their south edge, and the rows are cut
+  30 um around each macro. Their inputs' hold cells sit 60 to 100 um below
+  the macros, 257 of the derivative's 350 delay cells. Neither the congestion
+  map nor the worst paths point at the halos, so they stay 30 um.
+* Bands below and beside the strips. A trial with bands of 15 and 30 um gave
+  67 ps more setup after the repair at global route, but 23 gcell edges over
+  the adjusted capacity after repair against 1, at the gap mouths and the
+  strips' west ends, where routes crowd. They stay 30 and 60 um.
+
+Power grid
+^^^^^^^^^^
+
+The grid is the base's: TopMetal1 straps of 2.2 um at a 75.6 um pitch, the
+block's supply pins, fed through via stacks from the Metal1 rails, and Metal5
+straps only over the strips. The rails are 11% shorter and the current is the
+same, so the static drop can only fall (DROP_FIGURE).
+
+Loop reserve
+^^^^^^^^^^^^
+
+In the base, synthesis bounded the paths into the phase and integrator
+registers at 4.4 ns and every repair held them 2.2 ns inside the clock, to keep
+room for the loop clamp. The derivative has the clamp in its RTL, so that bound
+would fall on the clamp itself. A first synthesis without a bound of its own
+ran the loops to the clock's edge: 7.77 ns into an integrator, from the applied
+``KI_SHIFT`` through the shifter, the adder, the clamp's compare and the load
+select. Against 60,210 cells with no bound of its own, bounds of 6.75, 6.25, 5.75 and
+5.25 ns gave 42 more, 214 fewer, 115 more and 216 more cells, 4.9 ns 457 more,
+and the base's 4.4 ns 1,865 more.
+Synthesis therefore bounds the loops at 5.75 ns, where they came out at
+5.83 ns, and every repair holds them 1.0 ns inside the clock
+(``loop_reserve`` in the settings). LOOP_FIGURE
+A later loop change of the derivative can count on 1.0 ns of setup slack at
+the slow corner on both recurrences of every channel.

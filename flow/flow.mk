@@ -207,7 +207,7 @@ check-utilization-bad: $(UTILIZATION_DEF)
 		echo "check_utilization passed a core that is too large"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/bad_utilization.log; echo "check_utilization rejects the bad layout, as it must"; fi
 
-# Spare sites beside every loop and unwrap of the routed design. A late change takes about 90 cells an axis, 1,300 um2
+# Spare sites beside every loop and unwrap of the routed design. A late change takes about 90 cells an axis, 1,580 um2
 # of sites beside the step path of ECO 3, so each unit must keep 2,000 um2 of fill within 40 um of its registers.
 SPARE_CHECK = python3 scripts/spare_sites.py --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS)) \
 	--margin 40 --least 2000

@@ -34,3 +34,11 @@ release 1.1; make signoff in a clean checkout of 041308a; base,0.147,0.000,0.104
 release 1.1; make signoff in a clean checkout of 041308a; loop clamp,0.147,0.000,0.104,,0,1099970
 release 1.1; make signoff in a clean checkout of 041308a; loop clamp and lost-fringe flag,0.146,0.000,0.103,,0,1100600
 release 1.1; make signoff in a clean checkout of 041308a; step path checks,0.101,0.000,0.102,,0,1105331
+compact trial 1; base floorplan at 60%; 348 rows; global route after repair,-0.077,,0.100,2,,
+compact trial 1; routed; flow extraction,-0.013,-0.013,0.099,,0,1090926
+compact trial 2; capture and read-back regions; 346 rows; global route after repair,0.081,,0.100,8,,
+compact trial 2; routed; flow extraction,-0.112,-0.300,0.059,,0,1089700
+compact trial 3; wider repair margins; global route after repair,0.108,,0.100,1,,
+compact trial 3; routed; flow extraction,0.061,0.000,0.080,,0,1087662
+compact trial 3a; placement density 0.62; global route after repair,-0.882,,0.100,8,,
+compact trial 3b; bands of 15 and 30 um; global route after repair,0.175,,0.100,23,,
