@@ -13,6 +13,20 @@ atrium_pm,setup_slack_ns,0.146561
 atrium_pm,synth_cells,60807
 atrium_pm,timed_endpoints,38548
 atrium_pm,wire_length_um,4.0284e+06
+atrium_pm_compact,bench_position_interval_cycles,4
+atrium_pm_compact,cell_area_um2,1.08766e+06
+atrium_pm_compact,core_area_um2,2.57516e+06
+atrium_pm_compact,die_area_um2,2.62549e+06
+atrium_pm_compact,excepted_endpoints,2068
+atrium_pm_compact,exceptions,16
+atrium_pm_compact,hold_slack_ns,0.087736
+atrium_pm_compact,max_delays_ns,7.5
+atrium_pm_compact,period_ns,7.5
+atrium_pm_compact,power_mw,92.4738
+atrium_pm_compact,setup_slack_ns,0.365856
+atrium_pm_compact,synth_cells,60319
+atrium_pm_compact,timed_endpoints,38669
+atrium_pm_compact,wire_length_um,3.82846e+06
 atrium_pm_eco1,bench_position_interval_cycles,4
 atrium_pm_eco1,cell_area_um2,1.09997e+06
 atrium_pm_eco1,core_area_um2,3.22087e+06
