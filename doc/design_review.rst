@@ -409,7 +409,10 @@ runs, the inputs of the released stages and the loop reserve.
      - The outline script's printout on the derivative's netlist, the trial's
        global route, ``make compact-checks`` (utilization) and the die area
        goal of ``atrium_pm_compact``.
-     - STATUS_28
+     - closed: the script gave 348 rows at 60%, trial 1 routed at 59.23%,
+       and the outline frozen at 346 rows routes at 59.79% on a die of
+       2,625,494 um2; ``make compact-checks`` and the sign-off's goals pass
+       (``runs/compact_trial.rst``, ``runs/compact_signoff.rst``)
    * - DR-29
      - high
      - A density of 53% leaves out the 30 um halos and the gap of each strip
@@ -425,7 +428,10 @@ runs, the inputs of the released stages and the loop reserve.
      - The trial record (``runs/compact_trial.rst``) with its congestion and
        placement pictures, and the routing checks of the derivative's
        sign-off.
-     - STATUS_29
+     - closed: placement density 0.70 (0.62 missed by 0.88 ns at global
+       route), regions for the capture and read-back registers, one gcell
+       edge over the adjusted capacity after repair with free tracks, and
+       the routing checks pass (``runs/compact_trial.rst``)
    * - DR-30
      - medium
      - Release 1.1's four sign-off runs at four jobs each needed about 55 GB
@@ -437,7 +443,9 @@ runs, the inputs of the released stages and the loop reserve.
        machine's memory with no swap.
      - The release 1.2 run record, with the peak of one sign-off run at two
        jobs and the peak and time of the release run.
-     - STATUS_30
+     - closed: one run at two jobs peaked at 10.3 GiB, and the release
+       run's ``make signoff`` at 36.3 GiB of 47.2 with no swap, in 192.8
+       minutes after a flow part of 20.7 (``runs/release_1_2.rst``)
    * - DR-31
      - medium
      - ``flow/settings.tcl`` holds the base's 48% target, its 387 rows and
@@ -451,7 +459,10 @@ runs, the inputs of the released stages and the loop reserve.
        as released.
      - Release 1.2's comparison of the netlist hash and the four final DEFs
        with release 1.1's.
-     - STATUS_31
+     - closed: a clean clone of ``5730d3c`` rebuilt the netlist
+       ``c9458f62cfe2...`` and the final DEFs ``0d0a1590330c...``,
+       ``f83556595dd9...``, ``df8fd394e8f1...`` and ``5ce3b0cce669...`` of
+       release 1.1
    * - DR-32
      - medium
      - The base bounds the paths into the integrators 2.2 ns inside the clock
@@ -466,4 +477,5 @@ runs, the inputs of the released stages and the loop reserve.
        change can count on.
      - The derivative's placed and routed slack on both recurrences of every
        channel, in the trial and sign-off records.
-     - STATUS_32
+     - closed: the recurrences keep 1.67 to 2.05 ns in the sign-off, and
+       the plan states a reserve of 1.0 ns (``runs/compact_signoff.rst``)

@@ -71,7 +71,13 @@ supply straps            TopMetal1, 2.2 um at 75.6 um      the same
 ======================== ================================ ================================
 
 Pins are listed by their centres, in um from the die's lower-left corner. Every
-pin keeps its edge, layer and order. FIGURES_COMPACT
+pin keeps its edge, layer and order. The grid has 26 supply straps a net
+instead of 29, at the same pitch and width. In its sign-off the derivative
+keeps +0.366 ns of setup and +0.088 ns of hold, draws 92.5 mW on the workload
+and drops 0.111% from its TopMetal1 pins, so the chip's share of the 3% is as
+stated below (``runs/compact_signoff.rst``). The port budgets are those of the
+other revisions, and its Liberty views time each port from the derivative's
+own clock tree.
 
 
 Power

@@ -727,8 +727,11 @@ Power grid
 
 The grid is the base's: TopMetal1 straps of 2.2 um at a 75.6 um pitch, the
 block's supply pins, fed through via stacks from the Metal1 rails, and Metal5
-straps only over the strips. The rails are 11% shorter and the current is the
-same, so the static drop can only fall (DROP_FIGURE).
+straps only over the strips. It has 26 TopMetal1 straps a net instead of 29,
+and nearly the same current flows on 20% less area, so each strap and each
+rail between two straps carries about a fifth more current. The static drop
+rose from 0.096% in ECO 3 to 0.111% (1.33 mV), far inside the 3% of the
+specification (``runs/compact_signoff.rst``).
 
 Loop reserve
 ^^^^^^^^^^^^
@@ -744,6 +747,7 @@ select. Against 60,210 cells with no bound of its own, bounds of 6.75, 6.25, 5.7
 and the base's 4.4 ns 1,865 more.
 Synthesis therefore bounds the loops at 5.75 ns, where they came out at
 5.83 ns, and every repair holds them 1.0 ns inside the clock
-(``loop_reserve`` in the settings). LOOP_FIGURE
-A later loop change of the derivative can count on 1.0 ns of setup slack at
+(``loop_reserve`` in the settings). In the derivative's sign-off the
+recurrences keep 1.67 to 2.05 ns at the slow corner, the least on axis 0's
+integrator (``runs/compact_signoff.rst``). A later loop change of the derivative can count on 1.0 ns of setup slack at
 the slow corner on both recurrences of every channel.

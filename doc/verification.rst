@@ -905,3 +905,17 @@ failed with 15 upsets of ``rel[15]``, ``pm[31]`` and ``pr[31]`` that set
 MISMATCH but let INVALID clear on an offset of half a fringe or a fringe, and
 ECO 3 run without the gap list failed on the gap's bits. No upset after the
 load, and none on axes 1 and 2, was run.
+
+Compact derivative
+------------------
+
+The derivative has no RTL, model, testbench or cases of its own: its
+configuration, ``signoff/atrium_pm_compact.toml``, names ECO 3's copy
+(``build/eco3/src/design.json``), so the sign-off runs ECO 3's bench on that
+RTL and on the derivative's own synthesized and routed netlists. In its
+sign-off the bench, gate-level simulation, coverage (100% of lines and
+branches) and mutants (29 of 30 and 20 of 20, the capture SRAM's inverted
+clock surviving as in every revision) passed (``runs/compact_signoff.rst``).
+``make compact-checks`` runs the scan shift through its eight chains and the
+four-state reset check on its routed netlist, each with its bad run, and CI
+proves its placed netlist equal to ECO 3's RTL.

@@ -42,3 +42,9 @@ compact trial 3; wider repair margins; global route after repair,0.108,,0.100,1,
 compact trial 3; routed; flow extraction,0.061,0.000,0.080,,0,1087662
 compact trial 3a; placement density 0.62; global route after repair,-0.882,,0.100,8,,
 compact trial 3b; bands of 15 and 30 um; global route after repair,0.175,,0.100,23,,
+compact derivative; signoff run --record on the working build; sign-off timing,0.366,0.000,0.088,,0,1087662
+release 1.2; make signoff in a clean checkout of 74a1cd8; base,0.147,0.000,0.104,0,0,1098928
+release 1.2; make signoff in a clean checkout of 74a1cd8; loop clamp,0.147,0.000,0.104,,0,1099965
+release 1.2; make signoff in a clean checkout of 74a1cd8; loop clamp and lost-fringe flag,0.146,0.000,0.103,,0,1100599
+release 1.2; make signoff in a clean checkout of 74a1cd8; step path checks,0.101,0.000,0.102,,0,1105331
+release 1.2; make signoff in a clean checkout of 74a1cd8; compact derivative,0.366,0.000,0.088,1,0,1087662

@@ -1,0 +1,144 @@
+Release 1.2: the four revisions of release 1.1 and the compact derivative
+=========================================================================
+
+This run hands over release 1.2, commit ``74a1cd8``. ``make signoff`` builds
+the base from RTL to GDS and views, applies the three layout patches in turn,
+builds each revision's views, proves each patched netlist equal to its patched
+RTL, builds the compact derivative from ECO 3's RTL by the whole flow, runs the
+five sign-off configurations and then the own checks of each. ``make release``
+runs the five configurations again with the release bars.
+
+How it ran
+----------
+
+A fresh clone of commit ``5730d3c``, inside the workspace and with an empty
+``build/`` (a link to a new folder under ``/var/cache``), ran ``make signoff``.
+Its flow part, everything before the sign-off runs, took 20.7 minutes. The
+sign-off runs had started when the derivative's first sign-off, in the
+working checkout, failed ``record``: a new configuration has no row in
+``runs/signoff.csv`` until a run with ``--record`` writes it
+(``runs/compact_signoff.rst``). That run was stopped, the row was recorded and
+committed (``74a1cd8``, which changes ``runs/signoff.csv`` and documents, no
+input of the build), the clone was moved on to it with ``git pull``, and
+``make signoff`` and then ``make release`` ran there to the end. The flow's
+results of the first call stood, since none of their inputs had changed.
+
+Release 1.1 rebuilds exactly
+----------------------------
+
+================================== ==================== ====================
+Result                             release 1.1          this run
+================================== ==================== ====================
+synthesized netlist of the base    ``c9458f62cfe2...``  ``c9458f62cfe2...``
+final DEF, base                    ``0d0a1590330c...``  ``0d0a1590330c...``
+final DEF, ECO 1                   ``f83556595dd9...``  ``f83556595dd9...``
+final DEF, ECO 2                   ``df8fd394e8f1...``  ``df8fd394e8f1...``
+final DEF, ECO 3                   ``5ce3b0cce669...``  ``5ce3b0cce669...``
+================================== ==================== ====================
+
+The derivative's netlist is ``c7872e129657...`` and its final DEF
+``10f419d69988...``, the same as in the working checkout's build at 8 threads.
+
+Sign-off
+--------
+
+The four runs of release 1.1's revisions went side by side, at two jobs each,
+and the derivative's started when the first of them ended. Each ended so:
+
+.. code-block:: text
+
+   SIGNOFF PASS atrium_pm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm_eco3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` and ``record`` passed in each (the derivative's against its row of
+``74a1cd8``). The figures of release 1.1's revisions are those of its run:
+setup +0.147, +0.147, +0.146 and +0.101 ns, hold +0.104, +0.104, +0.103 and
++0.102 ns, drop 0.095% to 0.096%. The derivative's are those of
+``runs/compact_signoff.rst``: setup +0.366 ns (shift +0.403 ns), hold
++0.088 ns, drop 0.111%, 92.5 mW, 59.79%.
+
+Own checks
+----------
+
+Every own check passed on each of the five revisions, and each rejected its
+bad input (five times each for the clock, utilization, spare-site,
+floorplan, scan-shift and reset checks):
+
+=============================== ============ ============ ============ ============ ============
+Check                           base         ECO 1        ECO 2        ECO 3        compact
+=============================== ============ ============ ============ ============ ============
+utilization                     48.16%       48.19%       48.21%       48.35%       59.79%
+reserved leaves, largest        6 sinks      6 sinks      7 sinks      7 sinks      6 sinks
+reserved-leaf slew (typical)    0.047 ns     0.047 ns     0.050 ns     0.050 ns     0.066 ns
+largest clock net               8 pins       8 pins       8 pins       8 pins       8 pins
+spare sites                     pass         pass         pass         pass         pass
+floorplan, pins, register file  pass         pass         pass         pass         pass
+scan shift, 8 chains            pass         pass         pass         pass         pass
+four-state reset check          pass         pass         pass         pass         pass
+=============================== ============ ============ ============ ============ ============
+
+ECO 2 added a flop to reserved leaves, which its check and ECO 3's allow for
+(one added sink).
+
+Release bars
+------------
+
+``make release`` runs the five release targets with the same schedule. To fit
+the session, its targets were started by hand in the same clone as the sign-off
+runs of ``make signoff`` freed their places, so that at most four sign-off runs
+went at once, at two jobs each: the derivative's, the base's and ECO 3's while
+the derivative's run of ``make signoff`` was still going, then ECO 2's and
+ECO 1's. Three ended before this record was written:
+
+.. code-block:: text
+
+   SIGNOFF PASS atrium_pm_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs of ECO 1 and ECO 2, started about 91 minutes into that
+schedule, had not ended when the session stopped, so their release bars are
+not shown by this run. Their layouts are byte for byte those whose release
+bars passed in release 1.1, and both passed ``make signoff`` here.
+
+Memory and time
+---------------
+
+``scripts/sample_memory.py`` sampled the machine every 20 s through the second
+call of ``make signoff``, which took 192.8 minutes for the five sign-off runs
+and the own checks. The machine's memory in use peaked at 36.3 GiB of 47.2,
+with no swap at any sample: 35.8 GiB while the four runs of release 1.1's
+revisions went side by side, and 36.3 GiB while the derivative's run went
+beside three release runs. One run at two jobs, the derivative's in the
+working checkout, peaked at 10.3 GiB (``runs/compact_signoff.rst``), and its
+release run here at 10.5 GiB. The flow part of the first call took 20.7
+minutes and about 4 GiB.
+
+The whole of ``make signoff`` thus took about 3 hours 34 minutes of wall time,
+most of it in four runs of 93 to 103 minutes side by side and then the
+derivative's run of about 100 minutes. Release 1.1's four runs at four jobs
+took 83 minutes with a swap file; the two-job schedule stays inside the
+machine's memory at the cost of time.
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit ``126a6af`` (the same build
+inputs and CI steps as the release commit), with an empty ``HOME``, passed all
+12 steps in 9 min 50 s: the ten of release 1.1, the derivative's lock and
+design file (``compact-lock``) and its flow through placement with the flow
+checks, equivalence with ECO 3's RTL (EQUIVALENT) and the early sign-off run
+(``compact-flow``).
+
+Not checked or open
+-------------------
+
+* The kit's extra DRC rules are left out of every run, as the release bars
+  allow at this size; they were not run on the derivative.
+* The open items of release 1.1 stay open: upsets that straddle a preset,
+  DR-19, the clamp profile, the static drop with an ideal feed, the surviving
+  mutant and the ``rtl`` check's random compare points.
+* About 350 of axis 0's back-end registers lie over strip 0 in the derivative.
