@@ -13,7 +13,7 @@ COMPACT_RESET = RESET_DESIGN=$(ECO3_DIR)/src/design.json RESET_RTL=$(ECO3_DIR)/s
 	RESET_DROP=$(ECO3_DIR)/src/rtl/atrium_pm.sv:cnt
 
 .PHONY: compact-synth compact-place compact-groute compact-final compact-timing compact-views compact-pictures \
-	compact-lock compact-ci-flow compact-checks compact-signoff-full compact-signoff-release compact
+	compact-lock compact-ci-flow compact-checks compact-signoff-full compact-signoff-release compact-extra-rules compact
 
 compact-synth: eco3-src
 	$(compact_flow) synth
@@ -55,3 +55,10 @@ compact-signoff-full: compact-final eco3-src
 
 compact-signoff-release: compact-final eco3-src
 	$(compact_flow) signoff-release
+
+# The kit's extra DRC rules, which the release bars leave out at this size, on a copy of the final layout
+compact-extra-rules: compact-final eco3-src
+	rm -rf $(COMPACT_DIR)/extra_rules && mkdir -p $(COMPACT_DIR)/extra_rules
+	cp $(COMPACT_DIR)/final/atrium_pm.def $(COMPACT_DIR)/final/atrium_pm.gds $(COMPACT_DIR)/extra_rules/
+	sha256sum $(COMPACT_DIR)/extra_rules/atrium_pm.gds
+	signoff run signoff/atrium_pm_compact_extra_rules.toml --only drc -j 2 --out $(COMPACT_DIR)/signoff_extra_rules
