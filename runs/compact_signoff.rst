@@ -62,6 +62,27 @@ macro. The worst output is ``pos_tdata[27]`` of axis 0 with 0.688 ns of its
 below the sign-off, where it had read 13 to 34 ps below on the base; the flow's
 report stays the more cautious of the two.
 
+Part of that difference was traced afterwards. The routed netlist was timed in
+the timer alone, with the slow corner's views, ``constraints/atrium_pm.func.sdc``
+and propagated clocks, once on the flow's parasitics
+(``build/compact/final/atrium_pm_slow.spef``) and once on the sign-off's
+(``parasitics/slow_1p08V_125C.spef`` of the recorded run). The port budgets
+were left out of these two runs, so only register paths count:
+
+=============================================== ============ ============ ============
+Path                                            flow's SPEF  sign-off's   sign-off
+                                                             SPEF         run
+=============================================== ============ ============ ============
+``vel_out[16]`` to ``ext_pos[39]``, axis 1      +0.092 ns    +0.168 ns    +0.366 ns
+``vel_out[12]`` to ``ext_pos[21]``, axis 1      +0.062 ns    +0.199 ns    +0.442 ns or more
+=============================================== ============ ============ ============
+
+With one timer and one set of constraints, the flow's parasitics give the same
+wire capacitance on the longest net of the second path (92.4 against 91.8 fF)
+but every stage a few picoseconds slower, 0.08 to 0.14 ns over the path. The
+rest of the difference, about 0.2 ns, lies in how the sign-off times the
+layout, which was not examined.
+
 Both loop recurrences of every channel, worst setup slack at the slow corner
 in the sign-off's timing:
 
