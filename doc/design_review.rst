@@ -445,7 +445,8 @@ runs, the inputs of the released stages and the loop reserve.
        jobs and the peak and time of the release run.
      - closed: one run at two jobs peaked at 10.3 GiB, and the release
        run's ``make signoff`` at 36.3 GiB of 47.2 with no swap, in 192.8
-       minutes after a flow part of 20.7 (``runs/release_1_2.rst``)
+       minutes after a flow part of 20.7; its ``make release`` peaked at
+       36.2 GiB with no swap, in 174.1 minutes (``runs/release_1_2.rst``)
    * - DR-31
      - medium
      - ``flow/settings.tcl`` holds the base's 48% target, its 387 rows and

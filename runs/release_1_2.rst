@@ -20,8 +20,9 @@ working checkout, failed ``record``: a new configuration has no row in
 (``runs/compact_signoff.rst``). That run was stopped, the row was recorded and
 committed (``74a1cd8``, which changes ``runs/signoff.csv`` and documents, no
 input of the build), the clone was moved on to it with ``git pull``, and
-``make signoff`` and then ``make release`` ran there to the end. The flow's
-results of the first call stood, since none of their inputs had changed.
+``make signoff`` ran there to the end. The flow's results of the first call
+stood, since none of their inputs had changed. ``make release`` ran in the same
+clone afterwards ("Release bars" below).
 
 Release 1.1 rebuilds exactly
 ----------------------------
@@ -86,23 +87,30 @@ ECO 2 added a flop to reserved leaves, which its check and ECO 3's allow for
 Release bars
 ------------
 
-``make release`` runs the five release targets with the same schedule. To fit
-the session, its targets were started by hand in the same clone as the sign-off
-runs of ``make signoff`` freed their places, so that at most four sign-off runs
-went at once, at two jobs each: the derivative's, the base's and ECO 3's while
-the derivative's run of ``make signoff`` was still going, then ECO 2's and
-ECO 1's. Three ended before this record was written:
+A first pass at the release bars was started by hand in the same clone while
+``make signoff`` was ending. The derivative's, the base's and ECO 3's passed,
+and ECO 1's and ECO 2's had not ended when that session stopped. ``make
+release`` then ran whole, in the same clone and on the same build folder, after
+``git pull`` to commit ``c44eb02``, which changes only documents after
+``74a1cd8``. Every stage before the sign-off runs found its inputs unchanged,
+so the five runs judged the layouts above. The Makefile's schedule started the
+four runs of release 1.1's revisions together, at two jobs each, and the
+derivative's when the base's ended:
 
 .. code-block:: text
 
-   SIGNOFF PASS atrium_pm_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS atrium_pm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm_eco2: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS atrium_pm_eco3: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS atrium_pm_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The release runs of ECO 1 and ECO 2, started about 91 minutes into that
-schedule, had not ended when the session stopped, so their release bars are
-not shown by this run. Their layouts are byte for byte those whose release
-bars passed in release 1.1, and both passed ``make signoff`` here.
+``make release`` exited 0 after 174.1 minutes. The four runs of release 1.1's
+revisions took 91 to 96 minutes side by side, and the derivative's 83 minutes
+after them. The derivative's ``record`` passed against its row, with the same
+figures as its sign-off (setup +0.366 ns, hold +0.088 ns, 92.47 mW, 60,319
+cells). The release bars skip the kit's extra DRC rules at this size, as every
+run notes.
 
 Memory and time
 ---------------
@@ -122,6 +130,13 @@ most of it in four runs of 93 to 103 minutes side by side and then the
 derivative's run of about 100 minutes. Release 1.1's four runs at four jobs
 took 83 minutes with a swap file; the two-job schedule stays inside the
 machine's memory at the cost of time.
+
+The same script sampled ``make release``. Its processes peaked at 36.2 GiB
+with the four runs side by side, and the machine at 41.7 GiB of 47.2, with
+no swap at any sample. The machine's figure includes a run of the kit's extra
+DRC rules on the derivative, which went beside it (``make
+compact-extra-rules``), and short timing runs of the routed derivative in its
+first twenty minutes.
 
 CI
 --
