@@ -134,9 +134,9 @@ machine's memory at the cost of time.
 The same script sampled ``make release``. Its processes peaked at 36.2 GiB
 with the four runs side by side, and the machine at 41.7 GiB of 47.2, with
 no swap at any sample. The machine's figure includes a run of the kit's extra
-DRC rules on the derivative, which went beside it (``make
-compact-extra-rules``), and short timing runs of the routed derivative in its
-first twenty minutes.
+DRC rules on the derivative, which went beside it
+(``runs/compact_extra_rules.rst``), and short timing runs of the routed
+derivative in its first twenty minutes.
 
 CI
 --
@@ -151,8 +151,10 @@ checks, equivalence with ECO 3's RTL (EQUIVALENT) and the early sign-off run
 Not checked or open
 -------------------
 
-* The kit's extra DRC rules are left out of every run, as the release bars
-  allow at this size; they were not run on the derivative.
+* The kit's extra DRC rules are left out of every sign-off and release run, as
+  the release bars allow at this size. They ran once on the derivative's GDS
+  after this run, with no marker (``runs/compact_extra_rules.rst``), as on
+  ECO 3's in release 1.1.
 * The open items of release 1.1 stay open: upsets that straddle a preset,
   DR-19, the clamp profile, the static drop with an ideal feed, the surviving
   mutant and the ``rtl`` check's random compare points.
