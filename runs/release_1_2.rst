@@ -147,6 +147,8 @@ inputs and CI steps as the release commit), with an empty ``HOME``, passed all
 design file (``compact-lock``) and its flow through placement with the flow
 checks, equivalence with ECO 3's RTL (EQUIVALENT) and the early sign-off run
 (``compact-flow``).
+After the release bars, the same in a clean clone of commit ``1735aad`` passed
+all 12 steps in 9 min 12 s.
 
 Not checked or open
 -------------------
@@ -159,3 +161,8 @@ Not checked or open
   DR-19, the clamp profile, the static drop with an ideal feed, the surviving
   mutant and the ``rtl`` check's random compare points.
 * About 350 of axis 0's back-end registers lie over strip 0 in the derivative.
+* The GDS files are not rebuilt byte for byte, since the writer stamps the
+  library and cell headers with the time. The derivative's GDS of the working
+  checkout and of this run differ only in those records, with the same digest
+  once they are left out. The release's exact rebuild rests on the netlists and
+  the final DEFs above.
