@@ -480,3 +480,89 @@ runs, the inputs of the released stages and the loop reserve.
        channel, in the trial and sign-off records.
      - closed: the recurrences keep 1.67 to 2.05 ns in the sign-off, and
        the plan states a reserve of 1.0 ns (``runs/compact_signoff.rst``)
+
+Review of the power plan for the derivative
+-------------------------------------------
+
+After release 1.2 a plan to lower the derivative's power on the workload by
+8%, to 85.0 mW, within the released outline was reviewed in the same way. It
+would have removed repair buffers, rebuilt the clock tree for power and
+brought the flow's timing into line with the sign-off's. Its figures were
+checked against release 1.2's sign-off power report of the derivative, split
+by part with ``scripts/power_by_part.py``. The plan was not pursued because
+of DR-33 and DR-34, and the power and its split are stated instead
+(:doc:`plan`, section "Power" of the compact derivative, and
+:doc:`integration`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-33
+     - high
+     - Cells and macros take 1,539,765 um2 of the 2,575,163 um2 core
+       (59.79%). With the outline kept, utilization must stay at 59.5% or more
+       to round to 60%, so at most 7,543 um2 of cells can go. The tree's
+       buf_16 save the most per area: by the mean own power of each size, one
+       made a buf_8 saves about 9.9 uW on 21.8 um2. There are only 176 of
+       them, about 1.75 mW in all, so the derivative stays near 90.7 mW.
+       85.0 mW would take some 750 such swaps, and a new outline would move
+       the pins that the integration notes give.
+     - None. The power plan is dropped, and the plan and the integration
+       notes give the power and its split by part.
+     - ``scripts/power_by_part.py`` on the derivative's sign-off run of
+       release 1.2.
+     - closed (not built): 92.47 mW, split in :doc:`plan` and
+       :doc:`integration`
+   * - DR-34
+     - medium
+     - The 6,186 rebuffer cells draw 3.67 mW. 3.00 mW of it is the switching
+       of the nets that they drive, which the cell ahead of each would still
+       charge, and 0.67 mW is their own. Removing them saves little more than
+       that 0.67 mW and takes their 45,146 um2 away, leaving 58.04%, which the
+       utilization check fails. The derivative's wider repair margins did not
+       put them in: trial 3 with those margins routed at 59.79%, trial 2 with
+       the base's margins at 59.87%.
+     - None, dropped with DR-33. The gap between the flow's routed setup and
+       the sign-off's is traced on its own, with no layout change.
+     - The timing correlation of the derivative in
+       ``runs/compact_signoff.rst``.
+     - open: 0.08 to 0.14 ns of the 0.30 ns are traced to the flow's
+       parasitics, the rest is not
+   * - DR-35
+     - medium
+     - A clock gate whose registers share one band already sits at their
+       median. The six that serve several bands (the sample and beat gates of
+       axis 0, the preset gates of axes 0 and 1, the apply gate and the
+       reference's arctangent gate) stand beside the band buffers, and the 13
+       band buffers behind them draw 51.8 uW in all. Moved to their
+       registers, each gated net would cross a strip. In the base's first
+       tree, nets that crossed the strips, most of them behind clock gates,
+       spread the core clock over 1.2 ns and left hold into a capture SRAM at
+       -0.99 ns at the fast corner.
+     - None, dropped with DR-33. Gates that serve several bands stay beside
+       the band buffers (``flow/clock_bands.tcl``).
+     - None needed.
+     - closed (not built): ``runs/route_clock_bands.rst``
+   * - DR-36
+     - low
+     - Of the unwrap, the derivative's reserved leaves name only
+       ``mismatch`` and ``invalid``. A later change like the third, which
+       adds flops beside the step path (``rel``, ``rel_prev``, ``step``) and
+       the band-entry registers ``pm`` and ``pr``, finds those on ordinary
+       leaves, which the clock check lets fill to the fanout limit of 8. A
+       later tree that filled them would leave such a change no leaf. In
+       release 1.2 the 1,503 leaves hold 4.98 sinks on average and none more
+       than 6, so the released layout is not affected.
+     - A later tree of the derivative also reserves the step-path and
+       band-entry registers.
+     - The clock check (``make compact-checks``) of a later layout of the
+       derivative.
+     - open until a later layout. Release 1.2 passes the clock check with
+       at most 6 sinks on any leaf

@@ -95,6 +95,38 @@ strap only where a TopMetal2 strap crosses it. That room was not measured with
 the chip's real feed points, so the chip's own drop analysis must include the
 block's straps and hold the sum at 3%.
 
+Power on the workload
+---------------------
+
+The compact derivative draws 92.47 mW on the testbench's sustained workload at
+the typical corner in release 1.2's sign-off (``build/compact/signoff_full``),
+split by part with ``scripts/power_by_part.py``:
+
+==================================================== ========= =======
+Part                                                 Instances mW
+==================================================== ========= =======
+flops                                                7,488     46.68
+logic from synthesis                                 50,391    21.45
+logic rebuilt by repair (``remap``)                  1,295     0.49
+scan-in and scan-out gates                           16        0.00
+clock tree: buffers, inverters, clock gates          2,052     17.24
+repair buffers named ``rebuffer``                    6,186     3.67
+other repair buffers: hold, fanout, slew, cap, ports 1,864     1.09
+SRAM macros                                          6         1.85
+fill, antenna and tie cells                          68,252    0.00
+total                                                137,550   92.47
+==================================================== ========= =======
+
+Release 1.1's revision with all three changes draws 94.7 mW in its own
+sign-off (``runs/compact_signoff.rst``). Leakage is 0.015 mW of the
+derivative's figure. The clock tree and the clock pins of the flops on
+ungated leaves draw whenever ``core_clk`` runs, whatever the ADC data, so the
+chip should budget the whole figure for as long as the core clock runs. The
+sign-off gives power only at the typical corner and on this workload, and the
+chip adds its own margin for corner and activity. No later layout of the block
+is planned to lower it (:doc:`plan`, section "Power" of the compact
+derivative).
+
 Fill
 ----
 

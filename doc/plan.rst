@@ -733,6 +733,51 @@ rail between two straps carries about a fifth more current. The static drop
 rose from 0.096% in ECO 3 to 0.111% (1.33 mV), far inside the 3% of the
 specification (``runs/compact_signoff.rst``).
 
+Power
+^^^^^
+
+On the testbench's sustained workload the derivative draws 92.47 mW at the
+typical corner in release 1.2's sign-off (the clean-clone run of ``make
+signoff``, ``build/compact/signoff_full``). ``scripts/power_by_part.py`` splits
+that run's per-instance power report by part, taking the flops and the clock
+tree from the final layout's clock report, the logic from the synthesized
+netlist and the repair cells from the names that repair gives them:
+
+==================================================== ========= =======
+Part                                                 Instances mW
+==================================================== ========= =======
+flops                                                7,488     46.68
+logic from synthesis                                 50,391    21.45
+logic rebuilt by repair (``remap``)                  1,295     0.49
+scan-in and scan-out gates                           16        0.00
+clock tree: buffers, inverters, clock gates          2,052     17.24
+repair buffers named ``rebuffer``                    6,186     3.67
+other repair buffers: hold, fanout, slew, cap, ports 1,864     1.09
+SRAM macros                                          6         1.85
+fill, antenna and tie cells                          68,252    0.00
+total                                                137,550   92.47
+==================================================== ========= =======
+
+The flops and the logic are the function's own cost. 5,389 of the flops sit
+on core clock leaves with no gate above them, so their clock pins switch in
+every cycle, and they draw 43.93 mW. One whose output never changes still
+draws 5.70 uW or more. The channels, the tracking loops and the position
+accumulators take a new value in every cycle, so their logic switches in every
+cycle too.
+
+A later layout on this outline can recover little. Utilization must stay at
+59.5% or more to round to the 60% of the utilization check, so at most
+7,543 um2 of the 1,539,765 um2 of cells and macros can go. The clock buffers
+save the most power per area. By the mean own power of each size in the tree,
+a buf_16 made a buf_8 saves about 9.9 uW on 21.8 um2 (an estimate, since a
+cell's own power depends on its load and slew), and the tree's 176 buf_16 give
+about 1.75 mW on 3,832 um2. The next size down saves far less (4.33 uW for a
+buf_8 against 4.01 uW for a buf_4). The rebuffer cells draw 3.67 mW, but
+3.00 mW of that charges the nets that they drive, which the cell ahead of each
+would still charge. Only their own 0.67 mW would go, and without their
+45,146 um2 utilization falls to 58.04%. A plan to reach 85.0 mW was dropped
+for these reasons (DR-33 to DR-36 in :doc:`design_review`).
+
 Loop reserve
 ^^^^^^^^^^^^
 

@@ -13,7 +13,8 @@ COMPACT_RESET = RESET_DESIGN=$(ECO3_DIR)/src/design.json RESET_RTL=$(ECO3_DIR)/s
 	RESET_DROP=$(ECO3_DIR)/src/rtl/atrium_pm.sv:cnt
 
 .PHONY: compact-synth compact-place compact-groute compact-final compact-timing compact-views compact-pictures \
-	compact-lock compact-ci-flow compact-checks compact-signoff-full compact-signoff-release compact-extra-rules compact
+	compact-lock compact-ci-flow compact-checks compact-signoff-full compact-signoff-release compact-extra-rules compact \
+	compact-power-parts
 
 compact-synth: eco3-src
 	$(compact_flow) synth
@@ -62,3 +63,10 @@ compact-extra-rules: compact-final eco3-src
 	cp $(COMPACT_DIR)/final/atrium_pm.def $(COMPACT_DIR)/final/atrium_pm.gds $(COMPACT_DIR)/extra_rules/
 	sha256sum $(COMPACT_DIR)/extra_rules/atrium_pm.gds
 	signoff run signoff/atrium_pm_compact_extra_rules.toml --only drc -j 2 --out $(COMPACT_DIR)/signoff_extra_rules
+
+# The derivative's power on the workload by part, from a sign-off run's per-instance report (the release run's by
+# default)
+COMPACT_POWER_RUN ?= $(COMPACT_DIR)/signoff_release
+compact-power-parts:
+	python3 scripts/power_by_part.py $(COMPACT_POWER_RUN) --netlist $(COMPACT_DIR)/synth/atrium_pm.v \
+		--clocks $(COMPACT_DIR)/final/clocks_typ.txt --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
