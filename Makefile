@@ -11,6 +11,7 @@ include eco/upsets.mk
 include eco/layout.mk
 include flow/compact.mk
 include tools/eco_equiv.mk
+include flow/feed.mk
 
 .PHONY: cases cases-check bench signoff-function ci signoff release signoff-release signoff-base-checks
 
