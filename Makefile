@@ -38,7 +38,7 @@ ci:
 
 # Sign-off: the whole flow to GDS and the hand-off views, the sign-off command, and the project's own checks of the
 # targets that the command does not measure, on the final layout and netlist; then the same for the three late
-# changes and the compact derivative
+# changes and the compact derivative, and last the static drop of ECO 3 and the derivative fed as the chip feeds them
 FINAL_CHECKS = CHECK_DEF=$(BUILD)/final/atrium_pm.def CHECK_NETLIST=$(BUILD)/final/atrium_pm.v
 
 # The five sign-off runs take two jobs each, and at most four run at once, with the fifth starting when one ends.
@@ -53,6 +53,7 @@ signoff: final gds route-timing views eco1 eco2 eco3 eco1-views eco2-views eco3-
 	$(MAKE) eco2-checks
 	$(MAKE) eco3-checks
 	$(MAKE) compact-checks
+	$(MAKE) feed-points
 
 # The release bars, on the same builds and in the same schedule: nothing may be open.
 release:
