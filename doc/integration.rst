@@ -84,16 +84,44 @@ Power
 -----
 
 The supply pins are the vertical TopMetal1 straps of the block's grid
-(``VDD`` and ``VSS``), 2.2 um wide at a pitch of 75.6 um, across the whole
-height of the block. The chip joins every one of them from TopMetal2. The
-block's static drop is measured with every TopMetal1 pin shape fed along its
-whole length, and came to 0.10% in its sign-off runs. Of the specification's 3%
-per rail we take 0.5% for the block, from its TopMetal1 pins to the cells, and
-leave 2.5% to the chip's grid and bumps down to those pins. The difference
-between 0.10% and 0.5% is room for the chip's feed points, which reach each
-strap only where a TopMetal2 strap crosses it. That room was not measured with
-the chip's real feed points, so the chip's own drop analysis must include the
-block's straps and hold the sum at 3%.
+(``VDD`` and ``VSS``), 2.2 um wide, each net at a pitch of 75.6 um, across the
+whole height of the block: 29 a net in the base and its late changes, 26 in
+the derivative. The chip feeds them from horizontal straps of its own on
+TopMetal2, with vias wherever a TopMetal2 strap crosses a block strap of its
+net. Of the specification's 3% per rail we take 0.5% for the block, from those
+crossings to the cells, and leave 2.5% to the chip's grid, bumps and vias
+down to the crossings. The block's share holds when the chip meets these
+rules:
+
+=============================================== ==========================================================
+Rule                                            Value
+=============================================== ==========================================================
+TopMetal2 straps of each net over the block     at most 450 um apart, at any alignment with the block
+vias at each crossing with a strap of that net  a TopVia2 array of at least five cuts, one column in the
+                                                2.2 um strap (a TopMetal2 strap of 9.74 um or wider)
+=============================================== ==========================================================
+
+The sign-off's power and drop checks confirm this with the block fed only at
+those crossings (``make feed-points``, ``runs/feed_points.rst``). The chip's
+straps were put where they hurt most, the lowest 1 um short of a pitch above
+the block's south edge, so that the south end of every block strap hangs
+unfed for a whole pitch over the logic that draws the most current:
+
+=================== ============================ ============================ ==========================
+Revision            VDD at 450 um                VSS at 450 um                VDD at 750 um
+=================== ============================ ============================ ==========================
+ECO 3 (94.7 mW)     0.278% (3.34 mV)             0.274% (3.28 mV)             0.656% (7.87 mV)
+compact derivative  0.342% (4.11 mV)             0.310% (3.71 mV)             0.807% (9.68 mV)
+=================== ============================ ============================ ==========================
+
+ECO 3 draws the most power of the four revisions of release 1.1 on the same
+grid, so the base, ECO 1 and ECO 2 drop less. The sign-off takes each
+crossing as an ideal source on the TopMetal1 strap, so the TopVia2 array is
+outside its model and must be counted in the chip's analysis. At 450 um the
+busiest crossing takes 2.64 mA in the derivative and 2.18 mA in ECO 3, which
+drop 1.16 mV and 0.96 mV (about 0.1%) across five cuts of 2.2 ohm each. With
+every TopMetal1 pin shape fed along its whole length, as in the sign-off runs
+of the releases, the block drops 0.095% to 0.111%.
 
 Power on the workload
 ---------------------

@@ -796,3 +796,37 @@ Synthesis therefore bounds the loops at 5.75 ns, where they came out at
 recurrences keep 1.67 to 2.05 ns at the slow corner, the least on axis 0's
 integrator (``runs/compact_signoff.rst``). A later loop change of the derivative can count on 1.0 ns of setup slack at
 the slow corner on both recurrences of every channel.
+
+Hand-off for chip integration
+-----------------------------
+
+Feed of the supply straps
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The chip reaches the block's TopMetal1 straps only where its own TopMetal2
+straps cross them, so each block strap carries its current along its length
+to the nearest crossing. The block keeps 0.5% of the supply (6.0 mV at the
+typical corner's 1.20 V), and the rails already take 1.15 mV in ECO 3 and
+1.33 mV in the derivative with every strap fed along its whole length. That
+leaves about 4.8 and 4.7 mV for the straps.
+
+A TopMetal1 strap of 2.2 um at 0.021 ohm a square has 9.55 mohm/um. In the
+sign-off runs of release 1.2 the busiest strap takes 4.86 mA in both layouts,
+spread over the whole 1,478 um in ECO 3 (3.3 uA/um) and mostly over the
+southern 1,100 um in the derivative (4.4 uA/um). The chip's straps can lie
+anywhere against the block, so the worst case is a strap end that hangs
+unfed for a whole pitch p, which drops r i p^2 / 2 at its tip (a span between
+two crossings drops only a quarter of that). With the budgets above this gives
+p of about 555 um for ECO 3 and 470 um for the derivative. We ask the chip for
+450 um.
+
+The sign-off confirms it with sources at the crossings only, at the worst
+alignment: 0.278% in ECO 3 and 0.342% in the derivative at 450 um, where the
+estimate gave 0.36% and 0.47%. The estimate leaves out the current that the
+Metal1 rails and the Metal5 straps over the SRAM strips share between
+neighbouring straps, and adds the rails' drop to the strap's although the
+two are worst at different places. At 750 um the drop exceeds the share,
+0.656% in ECO 3 and 0.807% in the derivative, so the largest pitch lies
+between the two runs. Scaled by the square of the pitch from either run, it is
+about 560 to 580 um for the derivative and 640 to 670 um for ECO 3. The TopVia2
+array at each crossing is the chip's (:doc:`integration`).

@@ -8,7 +8,7 @@ FEED_WIDE_PITCH ?= 750
 FEED_SHARE_PCT = 0.5
 FEED_JOBS ?= 2
 
-.PHONY: feed-points eco3-feed compact-feed eco3-feed-wide compact-feed-wide feed-check-bad
+.PHONY: feed-points eco3-feed compact-feed eco3-feed-wide compact-feed-wide feed-check-bad feed-picture
 
 feed-points: eco3-feed compact-feed feed-check-bad
 
@@ -53,3 +53,9 @@ feed-check-bad: $(COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json
 		then cat $(FEED_BAD)_$$kind.log; echo "the drop check passed the bad report $$kind"; exit 1; fi; \
 		grep "^FAIL" $(FEED_BAD)_$$kind.log; done
 	@echo "the drop check rejects the three bad reports, as it must"
+
+# Picture of the derivative's drop on VDD at the chosen pitch, for its run record
+feed-picture: $(COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json
+	python3 scripts/drop_picture.py $(COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/ir/VDD.voltage.csv \
+		--def $(COMPACT_DIR)/final/atrium_pm.def --points $(COMPACT_DIR)/feed/points_$(FEED_PITCH).toml \
+		--um-per-pixel 3 --out $(COMPACT_DIR)/feed/drop_vdd_$(FEED_PITCH).png
