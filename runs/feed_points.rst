@@ -1,5 +1,5 @@
 Static drop at the chip's feed points
-====================================
+=====================================
 
 Every sign-off so far fed each TopMetal1 pin shape of the block along its
 whole length, which gave 0.095% to 0.111%. The chip will feed those straps
