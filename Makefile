@@ -13,7 +13,8 @@ include flow/compact.mk
 include tools/eco_equiv.mk
 include flow/feed.mk
 
-.PHONY: cases cases-check bench signoff-function ci signoff release signoff-release signoff-base-checks
+.PHONY: cases cases-check bench signoff-function ci signoff release signoff-release signoff-base-checks routed-slack \
+	routed-slack-bad
 
 # Test cases from the reference model
 cases:
@@ -54,6 +55,7 @@ signoff: final gds route-timing views eco1 eco2 eco3 eco1-views eco2-views eco3-
 	$(MAKE) eco3-checks
 	$(MAKE) compact-checks
 	$(MAKE) feed-points
+	$(MAKE) routed-slack routed-slack-bad
 
 # The release bars, on the same builds and in the same schedule: nothing may be open.
 release:
@@ -67,3 +69,19 @@ signoff-base-checks:
 	$(MAKE) check-utilization check-utilization-bad check-spare-sites check-spare-sites-bad
 	$(MAKE) $(FINAL_CHECKS) check-floorplan check-floorplan-bad
 	$(MAKE) $(FINAL_CHECKS) scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+
+# Routed timing with the kit's own cell views
+# The sign-off times the cells with an older copy of their Liberty that gives each input one capacitance, where the
+# kit's views give a range whose upper end a late path takes, and so reads up to 0.2 ns of setup more. The flow's
+# routed reports time the kit's views, and must show no negative slack in any scene of the five layouts.
+ROUTED_REPORTS = $(foreach dir,$(BUILD) $(ECO1_DIR) $(ECO2_DIR) $(ECO3_DIR) $(COMPACT_DIR),$(dir)/final/timing.rpt)
+routed-slack:
+	python3 scripts/check_routed_slack.py $(ROUTED_REPORTS)
+
+# The check must fail on a report whose setup slack is negative and on one cut short.
+routed-slack-bad:
+	sed '2s/^func_slow \( *\)0\./func_slow \1-0./' $(COMPACT_DIR)/final/timing.rpt > $(BUILD)/bad_timing_negative.rpt
+	head -3 $(COMPACT_DIR)/final/timing.rpt > $(BUILD)/bad_timing_short.rpt
+	@for report in $(BUILD)/bad_timing_negative.rpt $(BUILD)/bad_timing_short.rpt; do \
+		if python3 scripts/check_routed_slack.py $$report; then echo "the slack check passed $$report"; exit 1; fi; done
+	@echo "the slack check rejects both bad reports, as it must"

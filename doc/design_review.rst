@@ -531,10 +531,10 @@ of DR-33 and DR-34, and the power and its split are stated instead
        the base's margins at 59.87%.
      - None, dropped with DR-33. The gap between the flow's routed setup and
        the sign-off's is traced on its own, with no layout change.
-     - The timing correlation of the derivative in
-       ``runs/compact_signoff.rst``.
-     - open: 0.08 to 0.14 ns of the 0.30 ns are traced to the flow's
-       parasitics, the rest is not
+     - The timing correlation of the derivative and the base,
+       ``runs/timing_correlation.rst``.
+     - closed (not built): 0.20 ns of the 0.30 ns is the sign-off's older
+       cell views, listed as a tool item, and 0.08 ns the flow's extraction
    * - DR-35
      - medium
      - A clock gate whose registers share one band already sits at their

@@ -830,3 +830,22 @@ two are worst at different places. At 750 um the drop exceeds the share,
 between the two runs. Scaled by the square of the pitch from either run, it is
 about 560 to 580 um for the derivative and 640 to 670 um for ECO 3. The TopVia2
 array at each crossing is the chip's (:doc:`integration`).
+
+Timing of a later layout
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow's routed report reads about 0.3 ns less setup than the sign-off on
+logic paths, in the derivative (+0.061 against +0.366 ns) and in the base
+alike, where the base's worst path, the capture SRAM's read, hides most of it
+(``runs/timing_correlation.rst``). About 0.2 ns comes from the cell views. The
+flow reads the kit's own Liberty, whose input capacitance ranges the timer
+takes at their upper end on late paths, and the sign-off reads an older copy
+with one capacitance a pin. The other 0.08 ns is the flow's extraction, which
+gives short nets a little more capacitance. We take the flow's figure as the
+nearer one, so the derivative keeps about 0.06 ns on its worst paths, and a
+later layout must not count on the difference. The routed repair works on
+nominal capacitance and aims at 0.3 ns, and the slow corner's 12% more wire
+capacitance takes about 0.25 ns of that aim. A later change therefore keeps
+the 0.3 ns aim and is judged by the flow's report as well as by the sign-off.
+Only a repair that reads the slow corner's capacitance itself would let the
+aim come down.
