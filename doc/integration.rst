@@ -204,6 +204,14 @@ Every budget counts from the mean arrival of the clock at the block's
 registers, so the chip's clock tree must balance the block's clock pins with
 the launching and capturing registers outside.
 
+The block's Liberty views are written from the kit's own cell views, as the
+flow times the block. The sign-off command reads an older copy of those views
+and gives up to 0.2 ns more setup on logic paths, so the chip should take the
+block's margins from the flow's routed reports: +0.113 ns of setup and
++0.091 ns of hold in the base, +0.072 and +0.089 ns in ECO 3, and +0.061 and
++0.080 ns in the derivative (``make routed-slack``,
+``runs/timing_correlation.rst``).
+
 =============================== ================== ===========================================
 Ports                           Clock              Budget inside the block
 =============================== ================== ===========================================
