@@ -14,7 +14,7 @@ include tools/eco_equiv.mk
 include flow/feed.mk
 
 .PHONY: cases cases-check bench signoff-function ci signoff release signoff-release signoff-base-checks routed-slack \
-	routed-slack-bad
+	routed-slack-bad kit-views-timing
 
 # Test cases from the reference model
 cases:
@@ -77,6 +77,12 @@ signoff-base-checks:
 ROUTED_REPORTS = $(foreach dir,$(BUILD) $(ECO1_DIR) $(ECO2_DIR) $(ECO3_DIR) $(COMPACT_DIR),$(dir)/final/timing.rpt)
 routed-slack:
 	python3 scripts/check_routed_slack.py $(ROUTED_REPORTS)
+
+# The sign-off's timing checks of the base, ECO 3 and the derivative with the kit's own cell views
+kit-views-timing:
+	signoff run signoff/atrium_pm_base_kit_views.toml --only timing -j $(SIGNOFF_JOBS) --out $(BUILD)/kit_views
+	signoff run signoff/atrium_pm_eco3_kit_views.toml --only timing -j $(SIGNOFF_JOBS) --out $(ECO3_DIR)/kit_views
+	signoff run signoff/atrium_pm_compact_kit_views.toml --only timing -j $(SIGNOFF_JOBS) --out $(COMPACT_DIR)/kit_views
 
 # The check must fail on a report whose setup slack is negative and on one cut short.
 routed-slack-bad:

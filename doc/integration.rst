@@ -205,12 +205,18 @@ registers, so the chip's clock tree must balance the block's clock pins with
 the launching and capturing registers outside.
 
 The block's Liberty views are written from the kit's own cell views, as the
-flow times the block. The sign-off command reads an older copy of those views
-and gives up to 0.2 ns more setup on logic paths, so the chip should take the
-block's margins from the flow's routed reports: +0.113 ns of setup and
-+0.091 ns of hold in the base, +0.072 and +0.089 ns in ECO 3, and +0.061 and
-+0.080 ns in the derivative (``make routed-slack``,
-``runs/timing_correlation.rst``).
+flow times the block. By default the sign-off command reads an older copy of
+those views and gives up to 0.2 ns more setup on logic paths, so the chip
+should take the block's margins from timing with the kit's views
+(``runs/timing_correlation.rst``):
+
+=================== ============================== ==============================
+Layout              sign-off with the kit's views  flow's routed report
+=================== ============================== ==============================
+base                setup +0.118, hold +0.081 ns   setup +0.113, hold +0.091 ns
+ECO 3               setup +0.072, hold +0.084 ns   setup +0.072, hold +0.089 ns
+derivative          setup +0.168, hold +0.074 ns   setup +0.061, hold +0.080 ns
+=================== ============================== ==============================
 
 =============================== ================== ===========================================
 Ports                           Clock              Budget inside the block

@@ -170,6 +170,44 @@ is +0.0836 ns with the flow's inputs, +0.0810 with the kit's views and
 sign-off's SPEF, and +0.1036 with sign-off's views, as sign-off reads. The
 router itself reads +0.091 ns there.
 
+The sign-off with the kit's views
+---------------------------------
+
+The sign-off can be given other cell views for each corner (``lib`` of a
+``[[corner]]`` entry in the project's file). ``signoff/atrium_pm.kit_views.toml``
+names the kit's own views at the three corners, and ``make kit-views-timing``
+runs the sign-off's timing group with it on the base, ECO 3 and the derivative
+(``--only timing``, two jobs, about 14 minutes and 3 GiB each). All eight
+timing checks pass on each:
+
+.. code-block:: text
+
+   figures: period_ns=7.5 setup_slack_ns=0.11795 hold_slack_ns=0.081024 ...
+   SIGNOFF PARTIAL atrium_pm_kit_views (not signed off): 8 passed; not run: ...
+   figures: period_ns=7.5 setup_slack_ns=0.072053 hold_slack_ns=0.08437 ...
+   SIGNOFF PARTIAL atrium_pm_eco3_kit_views (not signed off): 8 passed; not run: ...
+   figures: period_ns=7.5 setup_slack_ns=0.16787 hold_slack_ns=0.074078 ...
+   SIGNOFF PARTIAL atrium_pm_compact_kit_views (not signed off): 8 passed; not run: ...
+
+=================== ==================== ==================== ====================
+Slack (ns)          base                 ECO 3                derivative
+=================== ==================== ==================== ====================
+setup, func         +0.147, kit +0.118   +0.101, kit +0.072   +0.366, kit +0.168
+setup, shift        +0.371, kit +0.282   +0.224, kit +0.134   +0.403, kit +0.347
+hold                +0.104, kit +0.081   +0.102, kit +0.084   +0.088, kit +0.074
+flow's report       +0.113, hold +0.091  +0.072, hold +0.089  +0.061, hold +0.080
+=================== ==================== ==================== ====================
+
+The first figure of each cell is the release sign-off's with its default
+views, the second the same checks with the kit's views. The derivative's
+figures equal the replay above (+0.1679 and +0.0741 ns). ECO 3's worst path is
+the capture SRAM's read, where the kit's views reach only the clock tree, so
+it loses 29 ps, as the base does. What is left between the flow's report and
+the kit-view sign-off is the extraction: 0.107 ns of worst slack on the
+derivative, whose flow report ends on ``ext_pos[21]``, where the extraction
+weighs more than the 0.076 ns on the sign-off's worst path, and 0 to 5 ps on
+the SRAM reads of the base and ECO 3.
+
 Commands
 --------
 
@@ -207,9 +245,11 @@ Open
   measured (4 to 16 ps).
 - The shift mode, the typical corner and hold paths were compared by their
   worst figure only, not path by path.
-- Sign-off's choice of the platform's cell Liberty is the sign-off command's.
-  It stands in ``signoff/pending`` as a tool item, and ``make routed-slack``
-  holds the flow's routed reports, which time the kit's views, to no negative
-  slack in every scene of the five layouts. The released sign-off
-  configurations keep their views, so their figures stay comparable from
-  release to release.
+- Sign-off's default of the platform's cell Liberty is the sign-off command's.
+  It stands in ``signoff/pending`` as a tool item. ``make kit-views-timing``
+  and ``make routed-slack`` stand in for it. The release configurations keep
+  the default views, which release 1.3's release run used; they take the kit's
+  views with ``signoff/atrium_pm.kit_views.toml`` in their includes at the
+  next release run.
+- ECO 1 and ECO 2 were not timed with the kit's views by the sign-off. Their
+  routed reports read +0.113 and +0.112 ns of setup and +0.091 ns of hold.
