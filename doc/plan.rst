@@ -848,4 +848,5 @@ nominal capacitance and aims at 0.3 ns, and the slow corner's 12% more wire
 capacitance takes about 0.25 ns of that aim. A later change therefore keeps
 the 0.3 ns aim and is judged by the flow's report as well as by the sign-off.
 Only a repair that reads the slow corner's capacitance itself would let the
-aim come down.
+aim come down. The sign-off of a later layout should time the kit's views too,
+with ``signoff/atrium_pm.kit_views.toml`` among its includes.
