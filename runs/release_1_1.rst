@@ -11,6 +11,38 @@ patched RTL, ran the four sign-off configurations side by side, and then the
 own checks of each revision. ``make release`` ran the four configurations
 again with the release bars.
 
+What the release holds
+----------------------
+
+Release 1.1 (commit ``041308a``) adds a third revision to the two of release
+1.0. The base is the frozen design. The loop clamp (ECO 1) and the lost-fringe
+flag (ECO 2) of release 1.0 are patches of the base's routed layout, each a
+scripted stage on the routed database before it. The third late change (ECO 3)
+puts the step path of every axis under the duplicate-and-compare, with parity
+on ``rel_prev`` and ``step`` and twins of the sign bits of ``rel``, ``pm`` and
+``pr``, as a patch of ECO 2's routed database (``eco/eco3``). The base, ECO 1
+and ECO 2 rebuild exactly as in release 1.0: the same synthesized netlist and
+the same final DEFs, byte for byte. ECO 3 adds 271 instances (the limit is
+300) and moves or resizes none. Commits after ``041308a`` change only
+documents, run records and the upset-injection simulation, none of which the
+build reads.
+
+It closed:
+
+* The step path is checked. The upset injection of ``make eco2-upsets`` finds
+  413 of 2,304 single-bit upsets that shift the position unseen on the ECO 2
+  revision, up to a whole fringe, and ``make eco3-upsets`` finds none of 2,388
+  on ECO 3 (``runs/eco3_step_checks.rst``). Every checker error sets MISMATCH
+  and INVALID, and ``INJECT.BIT`` 63 reaches the checks from the register file.
+* The review findings DR-20 to DR-27 (``doc/design_review.rst``), the SRAMs'
+  hold figures and fast model in the plan and the integration notes among
+  them.
+* The three sign-off configurations of release 1.0 and ECO 3's share one file
+  of modes, inserted ports, unread inputs and crossings, and one of decks.
+* The kit's extra DRC rules, which the release bars leave out at this size,
+  ran once on ECO 3's final GDS: 862 rules, no marker
+  (``runs/eco3_extra_rules.rst``).
+
 Release 1.0 rebuilds exactly
 ----------------------------
 

@@ -8,6 +8,39 @@ RTL, builds the compact derivative from ECO 3's RTL by the whole flow, runs the
 five sign-off configurations and then the own checks of each. ``make release``
 runs the five configurations again with the release bars.
 
+What the release holds
+----------------------
+
+Release 1.2 (commit ``74a1cd8``) adds the compact derivative,
+``atrium_pm_compact``: release 1.1's newest revision, the base with all three
+late changes, built anew from its RTL by the whole flow on a 3:2 outline at 60%
+utilization instead of 48%. Its die is 1,984.50 x 1,323.00 um (2.625 mm2
+against 3.277 mm2, 19.9% less), with every other target of the specification
+unchanged. The same scripts build it from its own settings
+(``flow/settings_compact.tcl``) in its own build folder (``make compact``). The
+floorplan holds each capture SRAM's data registers beside its pins and the
+read-back holding register in the macro-free column, so that no capture word
+crosses a strip (``doc/plan.rst``, section "Compact derivative"). The four
+revisions of release 1.1 rebuild byte for byte: the netlist ``c9458f62cfe2``
+and the final DEFs of the base, ECO 1, ECO 2 and ECO 3 (``0d0a1590330c``,
+``f83556595dd9``, ``df8fd394e8f1`` and ``5ce3b0cce669``).
+
+It closed:
+
+* The compact derivative, sized from its own netlist and frozen at 346 rows
+  after a trial to global route (``runs/compact_trial.rst``), routed at 59.79%
+  and signed off (``runs/compact_signoff.rst``). Its own checks pass, with a new
+  one of the spare sites beside every loop and unwrap (``make
+  check-spare-sites``), which every revision passes too.
+* The review findings DR-28 to DR-32 (``doc/design_review.rst``).
+* The kit's extra DRC rules, which the release bars leave out at this size,
+  ran once on the derivative's final GDS: 862 rule categories, no marker
+  (``runs/compact_extra_rules.rst``).
+* ``make signoff`` runs five configurations at two jobs each, at most four at
+  once, and stayed inside the machine's memory with no swap in the release run
+  (peak 36.3 GiB of 47.2, "Memory and time" below). ``make release`` uses the
+  same schedule, and its own processes peaked at 36.2 GiB with no swap.
+
 How it ran
 ----------
 

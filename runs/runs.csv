@@ -48,3 +48,8 @@ release 1.2; make signoff in a clean checkout of 74a1cd8; loop clamp,0.147,0.000
 release 1.2; make signoff in a clean checkout of 74a1cd8; loop clamp and lost-fringe flag,0.146,0.000,0.103,,0,1100599
 release 1.2; make signoff in a clean checkout of 74a1cd8; step path checks,0.101,0.000,0.102,,0,1105331
 release 1.2; make signoff in a clean checkout of 74a1cd8; compact derivative,0.366,0.000,0.088,1,0,1087662
+release 1.3; make release in a clean checkout of 3ff13a1; base,0.147,0.000,0.104,0,0,1098928
+release 1.3; make release in a clean checkout of 3ff13a1; loop clamp,0.147,0.000,0.104,,0,1099965
+release 1.3; make release in a clean checkout of 3ff13a1; loop clamp and lost-fringe flag,0.146,0.000,0.103,,0,1100599
+release 1.3; make release in a clean checkout of 3ff13a1; step path checks,0.101,0.000,0.102,,0,1105331
+release 1.3; make release in a clean checkout of 3ff13a1; compact derivative,0.366,0.000,0.088,1,0,1087662
