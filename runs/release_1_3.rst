@@ -1,7 +1,7 @@
 Release 1.3: release 1.2's five layouts and the hand-off for chip integration
 =============================================================================
 
-This run hands over release 1.3. Its five layouts are those of release 1.2:
+This run hands over release 1.3, commit ``7a5b2be``. Its five layouts are those of release 1.2:
 the base, the loop clamp (ECO 1), the lost-fringe flag (ECO 2), the step path
 checks (ECO 3) and the compact derivative. The release adds the chip's rules
 for feeding the supply straps (``runs/feed_points.rst``), the trace of the
