@@ -14,7 +14,7 @@ include tools/eco_equiv.mk
 include flow/feed.mk
 
 .PHONY: cases cases-check bench signoff-function ci signoff release signoff-release signoff-base-checks routed-slack \
-	routed-slack-bad kit-views-timing
+	routed-slack-bad sram-views sram-views-bad
 
 # Test cases from the reference model
 cases:
@@ -56,6 +56,7 @@ signoff: final gds route-timing views eco1 eco2 eco3 eco1-views eco2-views eco3-
 	$(MAKE) compact-checks
 	$(MAKE) feed-points
 	$(MAKE) routed-slack routed-slack-bad
+	$(MAKE) sram-views sram-views-bad
 
 # The release bars, on the same builds and in the same schedule: nothing may be open.
 release:
@@ -70,19 +71,12 @@ signoff-base-checks:
 	$(MAKE) $(FINAL_CHECKS) check-floorplan check-floorplan-bad
 	$(MAKE) $(FINAL_CHECKS) scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 
-# Routed timing with the kit's own cell views
-# The sign-off times the cells with an older copy of their Liberty that gives each input one capacitance, where the
-# kit's views give a range whose upper end a late path takes, and so reads up to 0.2 ns of setup more. The flow's
-# routed reports time the kit's views, and must show no negative slack in any scene of the five layouts.
+# Routed timing in the flow's reports
+# The flow's routed reports time the kit's cell views, as the sign-off does, and must show no negative slack in any
+# scene of the five layouts.
 ROUTED_REPORTS = $(foreach dir,$(BUILD) $(ECO1_DIR) $(ECO2_DIR) $(ECO3_DIR) $(COMPACT_DIR),$(dir)/final/timing.rpt)
 routed-slack:
 	python3 scripts/check_routed_slack.py $(ROUTED_REPORTS)
-
-# The sign-off's timing checks of the base, ECO 3 and the derivative with the kit's own cell views
-kit-views-timing:
-	signoff run signoff/atrium_pm_base_kit_views.toml --only timing -j $(SIGNOFF_JOBS) --out $(BUILD)/kit_views
-	signoff run signoff/atrium_pm_eco3_kit_views.toml --only timing -j $(SIGNOFF_JOBS) --out $(ECO3_DIR)/kit_views
-	signoff run signoff/atrium_pm_compact_kit_views.toml --only timing -j $(SIGNOFF_JOBS) --out $(COMPACT_DIR)/kit_views
 
 # The check must fail on a report whose setup slack is negative and on one cut short.
 routed-slack-bad:
@@ -91,3 +85,20 @@ routed-slack-bad:
 	@for report in $(BUILD)/bad_timing_negative.rpt $(BUILD)/bad_timing_short.rpt; do \
 		if python3 scripts/check_routed_slack.py $$report; then echo "the slack check passed $$report"; exit 1; fi; done
 	@echo "the slack check rejects both bad reports, as it must"
+
+# The single-port SRAM's Liberty, which the sign-off takes from the flow platform's copy, against the kit's own
+SRAM_VIEW_PAIRS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
+sram-views:
+	python3 scripts/check_sram_views.py $(SRAM_VIEW_PAIRS)
+
+# The check must fail on a copy whose max_capacitance is ten times the kit's and on one with a line taken out.
+SRAM_VIEW_SLOW = RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+sram-views-bad:
+	@mkdir -p $(BUILD)
+	sed 's/"6.4e-14"/"6.4e-13"/' $(PLATFORM_DIR)/lib/$(SRAM_VIEW_SLOW) > $(BUILD)/bad_sram_cap.lib
+	sed '100d' $(PLATFORM_DIR)/lib/$(SRAM_VIEW_SLOW) > $(BUILD)/bad_sram_short.lib
+	@for view in $(BUILD)/bad_sram_cap.lib $(BUILD)/bad_sram_short.lib; do \
+		if python3 scripts/check_sram_views.py $(KIT)/sg13g2_sram/lib/$(SRAM_VIEW_SLOW) $$view; then \
+			echo "the view check passed $$view"; exit 1; fi; done
+	@echo "the view check rejects both bad copies, as it must"

@@ -1,5 +1,10 @@
 # Sign-off configuration of atrium_pm, the implementation's part
-include = ["signoff/atrium_pm.limits.toml", "signoff/atrium_pm.common.toml", "signoff/atrium_pm.decks.toml"]
+include = [
+    "signoff/atrium_pm.limits.toml",
+    "signoff/atrium_pm.common.toml",
+    "signoff/atrium_pm.kit_views.toml",
+    "signoff/atrium_pm.decks.toml",
+]
 design = "design.json"
 patience = 3
 

@@ -1,6 +1,12 @@
 # The derivative's power and static drop with the chip's feed: sources where TopMetal2 straps cross the block's
 # TopMetal1 straps, written by scripts/feed_points.py (make compact-feed)
-include = ["signoff/atrium_pm_compact.limits.toml", "signoff/atrium_pm.common.toml", "signoff/atrium_pm.decks.toml", "$feed_points"]
+include = [
+    "signoff/atrium_pm_compact.limits.toml",
+    "signoff/atrium_pm.common.toml",
+    "signoff/atrium_pm.kit_views.toml",
+    "signoff/atrium_pm.decks.toml",
+    "$feed_points",
+]
 name = "atrium_pm_compact_feed"
 design = "build/eco3/src/design.json"
 patience = 3

@@ -1,5 +1,10 @@
 # Sign-off configuration of the ECO1 revision of atrium_pm (the loop clamp), on its patched copy
-include = ["signoff/atrium_pm.limits.toml", "signoff/atrium_pm.common.toml", "signoff/atrium_pm.decks.toml"]
+include = [
+    "signoff/atrium_pm.limits.toml",
+    "signoff/atrium_pm.common.toml",
+    "signoff/atrium_pm.kit_views.toml",
+    "signoff/atrium_pm.decks.toml",
+]
 name = "atrium_pm_eco1"
 design = "build/eco1/src/design.json"
 patience = 3

@@ -1,5 +1,10 @@
 # Sign-off configuration of the ECO2 revision of atrium_pm (the loop clamp and the lost-fringe flag), on its patched copy
-include = ["signoff/atrium_pm.limits.toml", "signoff/atrium_pm.common.toml", "signoff/atrium_pm.decks.toml"]
+include = [
+    "signoff/atrium_pm.limits.toml",
+    "signoff/atrium_pm.common.toml",
+    "signoff/atrium_pm.kit_views.toml",
+    "signoff/atrium_pm.decks.toml",
+]
 name = "atrium_pm_eco2"
 design = "build/eco2/src/design.json"
 patience = 3

@@ -1,6 +1,11 @@
 # Sign-off configuration of the ECO3 revision of atrium_pm (the step path joins the duplicate-and-compare), on its
 # patched copy
-include = ["signoff/atrium_pm.limits.toml", "signoff/atrium_pm.common.toml", "signoff/atrium_pm.decks.toml"]
+include = [
+    "signoff/atrium_pm.limits.toml",
+    "signoff/atrium_pm.common.toml",
+    "signoff/atrium_pm.kit_views.toml",
+    "signoff/atrium_pm.decks.toml",
+]
 name = "atrium_pm_eco3"
 design = "build/eco3/src/design.json"
 patience = 3
