@@ -14,7 +14,7 @@ include tools/eco_equiv.mk
 include flow/feed.mk
 
 .PHONY: cases cases-check bench signoff-function ci signoff release signoff-release signoff-base-checks routed-slack \
-	routed-slack-bad sram-views sram-views-bad
+	routed-slack-bad sram-views sram-views-bad gds-records gds-records-bad gds-repeat
 
 # Test cases from the reference model
 cases:
@@ -102,3 +102,29 @@ sram-views-bad:
 		if python3 scripts/check_sram_views.py $(KIT)/sg13g2_sram/lib/$(SRAM_VIEW_SLOW) $$view; then \
 			echo "the view check passed $$view"; exit 1; fi; done
 	@echo "the view check rejects both bad copies, as it must"
+
+# GDS of the five layouts against an earlier build's, record by record: only the time stamps may differ
+# (make gds-records OLD_GDS_BUILD=FOLDER, the build folder of the earlier release)
+GDS_FILES = $(foreach dir,$(BUILD) $(ECO1_DIR) $(ECO2_DIR) $(ECO3_DIR) $(COMPACT_DIR),$(dir)/final/atrium_pm.gds)
+gds-records:
+	@test -n "$(OLD_GDS_BUILD)" || { echo "gds-records: OLD_GDS_BUILD names no folder"; exit 1; }
+	@for gds in $(GDS_FILES); do echo "$$gds"; \
+		python3 scripts/gds_records.py $(OLD_GDS_BUILD)/$${gds#$(BUILD)/} $$gds || exit 1; done
+
+# The comparison must fail on a GDS with one byte changed in the middle and on one cut short.
+gds-records-bad:
+	cp $(BUILD)/final/atrium_pm.gds $(BUILD)/bad_byte.gds
+	size=$$(stat -c %s $(BUILD)/bad_byte.gds); printf '\377' | dd of=$(BUILD)/bad_byte.gds bs=1 seek=$$((size / 2)) conv=notrunc 2>/dev/null
+	head -c 1000000 $(BUILD)/final/atrium_pm.gds > $(BUILD)/bad_short.gds
+	@for gds in $(BUILD)/bad_byte.gds $(BUILD)/bad_short.gds; do \
+		if python3 scripts/gds_records.py $(BUILD)/final/atrium_pm.gds $$gds; then echo "the comparison passed $$gds"; exit 1; fi; done
+	@echo "the GDS comparison rejects both bad files, as it must"
+
+# The base's GDS written a second time from the same DEF must equal the first byte for byte.
+gds-repeat: $(FINAL_DIR)/atrium_pm.gds
+	@mkdir -p $(BUILD)/gds_repeat
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/atrium_pm.def -rd gds_file=$(BUILD)/gds_repeat/atrium_pm.gds \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd cell_gds="$(KIT_GDS)" \
+		-rd lef_files="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS)"
+	sha256sum $(FINAL_DIR)/atrium_pm.gds $(BUILD)/gds_repeat/atrium_pm.gds
+	cmp $(FINAL_DIR)/atrium_pm.gds $(BUILD)/gds_repeat/atrium_pm.gds

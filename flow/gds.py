@@ -46,5 +46,8 @@ if empty:
     print(f"gds: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
     sys.exit(1)
 
-layout.write(gds_file)
+# No time stamps, so that a rebuild of the same DEF gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file}, top cell {top.name}, {layout.cells()} cells")
