@@ -5,11 +5,11 @@ atrium_pm,core_area_um2,3.22087e+06
 atrium_pm,die_area_um2,3.27664e+06
 atrium_pm,excepted_endpoints,2054
 atrium_pm,exceptions,16
-atrium_pm,hold_slack_ns,0.103585
+atrium_pm,hold_slack_ns,0.081024
 atrium_pm,max_delays_ns,7.5
 atrium_pm,period_ns,7.5
-atrium_pm,power_mw,94.2349
-atrium_pm,setup_slack_ns,0.146561
+atrium_pm,power_mw,96.2577
+atrium_pm,setup_slack_ns,0.117947
 atrium_pm,synth_cells,60807
 atrium_pm,timed_endpoints,38548
 atrium_pm,wire_length_um,4.0284e+06
@@ -19,11 +19,11 @@ atrium_pm_compact,core_area_um2,2.57516e+06
 atrium_pm_compact,die_area_um2,2.62549e+06
 atrium_pm_compact,excepted_endpoints,2068
 atrium_pm_compact,exceptions,16
-atrium_pm_compact,hold_slack_ns,0.087736
+atrium_pm_compact,hold_slack_ns,0.074078
 atrium_pm_compact,max_delays_ns,7.5
 atrium_pm_compact,period_ns,7.5
-atrium_pm_compact,power_mw,92.4738
-atrium_pm_compact,setup_slack_ns,0.365856
+atrium_pm_compact,power_mw,94.4507
+atrium_pm_compact,setup_slack_ns,0.167874
 atrium_pm_compact,synth_cells,60319
 atrium_pm_compact,timed_endpoints,38669
 atrium_pm_compact,wire_length_um,3.82846e+06
@@ -34,11 +34,11 @@ atrium_pm_eco1,die_area_um2,3.27664e+06
 atrium_pm_eco1,eco_instances,99
 atrium_pm_eco1,excepted_endpoints,2054
 atrium_pm_eco1,exceptions,16
-atrium_pm_eco1,hold_slack_ns,0.103585
+atrium_pm_eco1,hold_slack_ns,0.081024
 atrium_pm_eco1,max_delays_ns,7.5
 atrium_pm_eco1,period_ns,7.5
-atrium_pm_eco1,power_mw,94.2926
-atrium_pm_eco1,setup_slack_ns,0.146558
+atrium_pm_eco1,power_mw,96.3172
+atrium_pm_eco1,setup_slack_ns,0.117944
 atrium_pm_eco1,synth_cells,61482
 atrium_pm_eco1,timed_endpoints,38548
 atrium_pm_eco1,wire_length_um,4.03584e+06
@@ -49,11 +49,11 @@ atrium_pm_eco2,die_area_um2,3.27664e+06
 atrium_pm_eco2,eco_instances,49
 atrium_pm_eco2,excepted_endpoints,2066
 atrium_pm_eco2,exceptions,16
-atrium_pm_eco2,hold_slack_ns,0.103334
+atrium_pm_eco2,hold_slack_ns,0.085116
 atrium_pm_eco2,max_delays_ns,7.5
 atrium_pm_eco2,period_ns,7.5
-atrium_pm_eco2,power_mw,94.2735
-atrium_pm_eco2,setup_slack_ns,0.145955
+atrium_pm_eco2,power_mw,96.2961
+atrium_pm_eco2,setup_slack_ns,0.117342
 atrium_pm_eco2,synth_cells,61611
 atrium_pm_eco2,timed_endpoints,38563
 atrium_pm_eco2,wire_length_um,4.04825e+06
@@ -64,11 +64,11 @@ atrium_pm_eco3,die_area_um2,3.27664e+06
 atrium_pm_eco3,eco_instances,271
 atrium_pm_eco3,excepted_endpoints,2066
 atrium_pm_eco3,exceptions,16
-atrium_pm_eco3,hold_slack_ns,0.10166
+atrium_pm_eco3,hold_slack_ns,0.08437
 atrium_pm_eco3,max_delays_ns,7.5
 atrium_pm_eco3,period_ns,7.5
-atrium_pm_eco3,power_mw,94.721
-atrium_pm_eco3,setup_slack_ns,0.100668
+atrium_pm_eco3,power_mw,96.7577
+atrium_pm_eco3,setup_slack_ns,0.072053
 atrium_pm_eco3,synth_cells,62069
 atrium_pm_eco3,timed_endpoints,38668
 atrium_pm_eco3,wire_length_um,4.07673e+06
