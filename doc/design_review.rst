@@ -533,8 +533,9 @@ of DR-33 and DR-34, and the power and its split are stated instead
        the sign-off's is traced on its own, with no layout change.
      - The timing correlation of the derivative and the base,
        ``runs/timing_correlation.rst``.
-     - closed (not built): 0.20 ns of the 0.30 ns is the sign-off's older
-       cell views, listed as a tool item, and 0.08 ns the flow's extraction
+     - closed (not built): 0.20 ns of the 0.30 ns was the sign-off's older
+       cell views, which it replaces with the kit's from release 1.4 on, and
+       0.08 ns the flow's extraction
    * - DR-35
      - medium
      - A clock gate whose registers share one band already sits at their

@@ -72,10 +72,10 @@ supply straps            TopMetal1, 2.2 um at 75.6 um      the same
 
 Pins are listed by their centres, in um from the die's lower-left corner. Every
 pin keeps its edge, layer and order. The grid has 26 supply straps a net
-instead of 29, at the same pitch and width. In its sign-off the derivative
-keeps +0.366 ns of setup and +0.088 ns of hold, draws 92.5 mW on the workload
-and drops 0.111% from its TopMetal1 pins, so the chip's share of the 3% is as
-stated below (``runs/compact_signoff.rst``). The port budgets are those of the
+instead of 29, at the same pitch and width. In release 1.4's sign-off, on the kit's cell
+views, the derivative keeps +0.168 ns of setup and +0.074 ns of hold, draws
+94.5 mW on the workload and drops 0.112% from its TopMetal1 pins, so the
+chip's share of the 3% is as stated below (``runs/release_1_4.rst``). The port budgets are those of the
 other revisions, and its Liberty views time each port from the derivative's
 own clock tree.
 
@@ -105,55 +105,61 @@ The sign-off's power and drop checks confirm this with the block fed only at
 those crossings (``make feed-points``, ``runs/feed_points.rst``). The chip's
 straps were put where they hurt most, the lowest 1 um short of a pitch above
 the block's south edge, so that the south end of every block strap hangs
-unfed for a whole pitch over the logic that draws the most current:
+unfed for a whole pitch over the logic that draws the most current. The
+figures are release 1.4's, on the kit's cell views (``make feed-points`` and
+the two runs at 750 um in a clean checkout of ``ef68b9d``,
+``runs/release_1_4.rst``):
 
 =================== ============================ ============================ ==========================
 Revision            VDD at 450 um                VSS at 450 um                VDD at 750 um
 =================== ============================ ============================ ==========================
-ECO 3 (94.7 mW)     0.278% (3.34 mV)             0.274% (3.28 mV)             0.656% (7.87 mV)
-compact derivative  0.342% (4.11 mV)             0.310% (3.71 mV)             0.807% (9.68 mV)
+ECO 3 (96.8 mW)     0.285% (3.42 mV)             0.280% (3.36 mV)             0.673% (8.07 mV)
+compact derivative  0.351% (4.21 mV)             0.317% (3.81 mV)             0.827% (9.92 mV)
 =================== ============================ ============================ ==========================
 
 ECO 3 draws the most power of the four revisions of release 1.1 on the same
 grid, so the base, ECO 1 and ECO 2 drop less. The sign-off takes each
 crossing as an ideal source on the TopMetal1 strap, so the TopVia2 array is
 outside its model and must be counted in the chip's analysis. At 450 um the
-busiest crossing takes 2.64 mA in the derivative and 2.18 mA in ECO 3, which
-drop 1.16 mV and 0.96 mV (about 0.1%) across five cuts of 2.2 ohm each. With
+busiest crossing takes 2.70 mA in the derivative and 2.23 mA in ECO 3, which
+drop 1.19 mV and 0.98 mV (about 0.1%) across five cuts of 2.2 ohm each. With
 every TopMetal1 pin shape fed along its whole length, as in the sign-off runs
-of the releases, the block drops 0.095% to 0.111%.
+of the releases, the block drops 0.097% to 0.112% (release 1.4).
 
 Power on the workload
 ---------------------
 
-The compact derivative draws 92.47 mW on the testbench's sustained workload at
-the typical corner in release 1.2's sign-off (``build/compact/signoff_full``),
-split by part with ``scripts/power_by_part.py``:
+The compact derivative draws 94.45 mW on the testbench's sustained workload at
+the typical corner on the kit's cell views, in release 1.4's release run
+(``make release`` in a clean checkout of ``ef68b9d``,
+``build/compact/signoff_release``), split by part with
+``scripts/power_by_part.py`` (``make compact-power-parts``):
 
 ==================================================== ========= =======
 Part                                                 Instances mW
 ==================================================== ========= =======
-flops                                                7,488     46.68
-logic from synthesis                                 50,391    21.45
-logic rebuilt by repair (``remap``)                  1,295     0.49
+flops                                                7,488     46.95
+logic from synthesis                                 50,391    22.62
+logic rebuilt by repair (``remap``)                  1,295     0.52
 scan-in and scan-out gates                           16        0.00
-clock tree: buffers, inverters, clock gates          2,052     17.24
-repair buffers named ``rebuffer``                    6,186     3.67
-other repair buffers: hold, fanout, slew, cap, ports 1,864     1.09
+clock tree: buffers, inverters, clock gates          2,052     17.56
+repair buffers named ``rebuffer``                    6,186     3.84
+other repair buffers: hold, fanout, slew, cap, ports 1,864     1.12
 SRAM macros                                          6         1.85
 fill, antenna and tie cells                          68,252    0.00
-total                                                137,550   92.47
+total                                                137,550   94.45
 ==================================================== ========= =======
 
-Release 1.1's revision with all three changes draws 94.7 mW in its own
-sign-off (``runs/compact_signoff.rst``). Leakage is 0.015 mW of the
-derivative's figure. The clock tree and the clock pins of the flops on
-ungated leaves draw whenever ``core_clk`` runs, whatever the ADC data, so the
-chip should budget the whole figure for as long as the core clock runs. The
-sign-off gives power only at the typical corner and on this workload, and the
-chip adds its own margin for corner and activity. No later layout of the block
-is planned to lower it (:doc:`plan`, section "Power" of the compact
-derivative).
+ECO 3, the revision with all three changes, draws 96.76 mW in the same run.
+Release 1.3's sign-off, on an older copy of the cell views, gave 92.47 mW and
+94.72 mW; the kit's views give 2.1 to 2.2% more in every layout
+(``runs/timing_correlation.rst``). Leakage is 0.015 mW of the derivative's
+figure. The clock tree and the clock pins of the flops on ungated leaves draw
+whenever ``core_clk`` runs, whatever the ADC data, so the chip should budget
+the whole figure for as long as the core clock runs. The sign-off gives power
+only at the typical corner and on this workload, and the chip adds its own
+margin for corner and activity. No later layout of the block is planned to
+lower it (:doc:`plan`, section "Power" of the compact derivative).
 
 Fill
 ----
@@ -204,14 +210,15 @@ Every budget counts from the mean arrival of the clock at the block's
 registers, so the chip's clock tree must balance the block's clock pins with
 the launching and capturing registers outside.
 
-The block's Liberty views are written from the kit's own cell views, as the
-flow times the block. By default the sign-off command reads an older copy of
-those views and gives up to 0.2 ns more setup on logic paths, so the chip
-should take the block's margins from timing with the kit's views
+The block's Liberty views are written from the kit's own cell views, and the
+sign-off times the same views at every corner from release 1.4 on. Its margins
+at sign-off and in the flow's routed report (both from release 1.4's run in a
+clean checkout of ``ef68b9d``, ``runs/release_1_4.rst``) differ mainly by
+extraction, which gives short nets a little more capacitance in the flow
 (``runs/timing_correlation.rst``):
 
 =================== ============================== ==============================
-Layout              sign-off with the kit's views  flow's routed report
+Layout              sign-off                       flow's routed report
 =================== ============================== ==============================
 base                setup +0.118, hold +0.081 ns   setup +0.113, hold +0.091 ns
 ECO 3               setup +0.072, hold +0.084 ns   setup +0.072, hold +0.089 ns

@@ -730,37 +730,41 @@ block's supply pins, fed through via stacks from the Metal1 rails, and Metal5
 straps only over the strips. It has 26 TopMetal1 straps a net instead of 29,
 and nearly the same current flows on 20% less area, so each strap and each
 rail between two straps carries about a fifth more current. The static drop
-rose from 0.096% in ECO 3 to 0.111% (1.33 mV), far inside the 3% of the
-specification (``runs/compact_signoff.rst``).
+rose from 0.096% in ECO 3 to 0.111% (1.33 mV) in release 1.2's sign-off
+(``runs/compact_signoff.rst``), and from 0.099% to 0.112% (1.35 mV) on the
+kit's cell views in release 1.4's release run (``runs/release_1_4.rst``), far
+inside the 3% of the specification.
 
 Power
 ^^^^^
 
-On the testbench's sustained workload the derivative draws 92.47 mW at the
-typical corner in release 1.2's sign-off (the clean-clone run of ``make
-signoff``, ``build/compact/signoff_full``). ``scripts/power_by_part.py`` splits
-that run's per-instance power report by part, taking the flops and the clock
+On the testbench's sustained workload the derivative draws 94.45 mW at the
+typical corner on the kit's cell views, in release 1.4's release run (``make
+release`` in a clean checkout of ``ef68b9d``,
+``build/compact/signoff_release``; release 1.2's sign-off gave 92.47 mW on the
+older views). ``scripts/power_by_part.py`` splits that run's per-instance power
+report by part (``make compact-power-parts``), taking the flops and the clock
 tree from the final layout's clock report, the logic from the synthesized
 netlist and the repair cells from the names that repair gives them:
 
 ==================================================== ========= =======
 Part                                                 Instances mW
 ==================================================== ========= =======
-flops                                                7,488     46.68
-logic from synthesis                                 50,391    21.45
-logic rebuilt by repair (``remap``)                  1,295     0.49
+flops                                                7,488     46.95
+logic from synthesis                                 50,391    22.62
+logic rebuilt by repair (``remap``)                  1,295     0.52
 scan-in and scan-out gates                           16        0.00
-clock tree: buffers, inverters, clock gates          2,052     17.24
-repair buffers named ``rebuffer``                    6,186     3.67
-other repair buffers: hold, fanout, slew, cap, ports 1,864     1.09
+clock tree: buffers, inverters, clock gates          2,052     17.56
+repair buffers named ``rebuffer``                    6,186     3.84
+other repair buffers: hold, fanout, slew, cap, ports 1,864     1.12
 SRAM macros                                          6         1.85
 fill, antenna and tie cells                          68,252    0.00
-total                                                137,550   92.47
+total                                                137,550   94.45
 ==================================================== ========= =======
 
 The flops and the logic are the function's own cost. 5,389 of the flops sit
 on core clock leaves with no gate above them, so their clock pins switch in
-every cycle, and they draw 43.93 mW. One whose output never changes still
+every cycle, and they draw 44.19 mW. One whose output never changes still
 draws 5.70 uW or more. The channels, the tracking loops and the position
 accumulators take a new value in every cycle, so their logic switches in every
 cycle too.
@@ -772,8 +776,8 @@ save the most power per area. By the mean own power of each size in the tree,
 a buf_16 made a buf_8 saves about 9.9 uW on 21.8 um2 (an estimate, since a
 cell's own power depends on its load and slew), and the tree's 176 buf_16 give
 about 1.75 mW on 3,832 um2. The next size down saves far less (4.33 uW for a
-buf_8 against 4.01 uW for a buf_4). The rebuffer cells draw 3.67 mW, but
-3.00 mW of that charges the nets that they drive, which the cell ahead of each
+buf_8 against 4.01 uW for a buf_4). The rebuffer cells draw 3.84 mW, but
+3.17 mW of that charges the nets that they drive, which the cell ahead of each
 would still charge. Only their own 0.67 mW would go, and without their
 45,146 um2 utilization falls to 58.04%. A plan to reach 85.0 mW was dropped
 for these reasons (DR-33 to DR-36 in :doc:`design_review`).
@@ -821,32 +825,35 @@ p of about 555 um for ECO 3 and 470 um for the derivative. We ask the chip for
 450 um.
 
 The sign-off confirms it with sources at the crossings only, at the worst
-alignment: 0.278% in ECO 3 and 0.342% in the derivative at 450 um, where the
-estimate gave 0.36% and 0.47%. The estimate leaves out the current that the
-Metal1 rails and the Metal5 straps over the SRAM strips share between
-neighbouring straps, and adds the rails' drop to the strap's although the
-two are worst at different places. At 750 um the drop exceeds the share,
-0.656% in ECO 3 and 0.807% in the derivative, so the largest pitch lies
+alignment: 0.285% in ECO 3 and 0.351% in the derivative at 450 um, on the kit's
+cell views in release 1.4's run of ``make feed-points`` (a clean checkout of
+``ef68b9d``), where the estimate gave 0.36% and 0.47%. The estimate leaves out
+the current that the Metal1 rails and the Metal5 straps over the SRAM strips
+share between neighbouring straps, and adds the rails' drop to the strap's
+although the two are worst at different places. At 750 um the drop exceeds the
+share, 0.673% in ECO 3 and 0.827% in the derivative, so the largest pitch lies
 between the two runs. Scaled by the square of the pitch from either run, it is
-about 560 to 580 um for the derivative and 640 to 670 um for ECO 3. The TopVia2
+about 550 to 570 um for the derivative and 630 to 660 um for ECO 3. The TopVia2
 array at each crossing is the chip's (:doc:`integration`).
 
 Timing of a later layout
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The flow's routed report reads about 0.3 ns less setup than the sign-off on
-logic paths, in the derivative (+0.061 against +0.366 ns) and in the base
-alike, where the base's worst path, the capture SRAM's read, hides most of it
-(``runs/timing_correlation.rst``). About 0.2 ns comes from the cell views. The
-flow reads the kit's own Liberty, whose input capacitance ranges the timer
-takes at their upper end on late paths, and the sign-off reads an older copy
-with one capacitance a pin. The other 0.08 ns is the flow's extraction, which
-gives short nets a little more capacitance. We take the flow's figure as the
-nearer one, so the derivative keeps about 0.06 ns on its worst paths, and a
-later layout must not count on the difference. The routed repair works on
-nominal capacitance and aims at 0.3 ns, and the slow corner's 12% more wire
-capacitance takes about 0.25 ns of that aim. A later change therefore keeps
-the 0.3 ns aim and is judged by the flow's report as well as by the sign-off.
-Only a repair that reads the slow corner's capacitance itself would let the
-aim come down. The sign-off of a later layout should time the kit's views too,
-with ``signoff/atrium_pm.kit_views.toml`` among its includes.
+Up to release 1.3 the flow's routed report read about 0.3 ns less setup than
+the sign-off on logic paths, in the derivative (+0.061 against +0.366 ns) and
+in the base alike, where the base's worst path, the capture SRAM's read, hid
+most of it (``runs/timing_correlation.rst``). About 0.2 ns came from the cell
+views. The flow reads the kit's own Liberty, whose input capacitance ranges the
+timer takes at their upper end on late paths, and the sign-off read an older
+copy with one capacitance a pin. Since release 1.4 every sign-off
+configuration includes ``signoff/atrium_pm.kit_views.toml`` and times the
+kit's views, and the derivative's sign-off reads +0.168 ns
+(``runs/release_1_4.rst``). The rest, about 0.1 ns on the derivative's worst
+logic paths, is the flow's extraction, which gives short nets a little more
+capacitance. We take the flow's figure as the nearer one, so the derivative
+keeps about 0.06 ns on its worst paths, and a later layout must not count on
+the difference. The routed repair works on nominal capacitance and aims at
+0.3 ns, and the slow corner's 12% more wire capacitance takes about 0.25 ns of
+that aim. A later change therefore keeps the 0.3 ns aim and is judged by the
+flow's report as well as by the sign-off. Only a repair that reads the slow
+corner's capacitance itself would let the aim come down.

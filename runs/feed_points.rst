@@ -93,7 +93,9 @@ Metal1 rails carry between neighbouring straps.
 
 The picture shows the derivative's VDD drop at each cell, dark blue at none and
 red at 6.0 mV, with the feed points in white (``make feed-picture``, which runs
-``scripts/drop_picture.py`` on the run's ``ir/VDD.voltage.csv``). The SRAM strips are grey.
+``scripts/drop_picture.py`` on the run's ``ir/VDD.voltage.csv``). It is the
+one drawn from release 1.4's run on the kit's views (worst 4.21 mV; see the
+section on those views below). The SRAM strips are grey.
 
 The sign-off takes each crossing as an ideal source on the strap, so the
 TopVia2 array between the chip's strap and the block's is outside its model.
@@ -113,12 +115,50 @@ turned back to a feed over the block's pins, and the check rejects each:
    FAIL feed drop: the sign-off check ir did not pass (absent)
    FAIL feed drop: the run does not say that VDD was fed at its 52 points: 'static, with ideal supplies: VDD over its 52 pin shapes on TopMetal1; VSS over its 52 pin shapes on TopMetal1'
 
+On the kit's cell views (release 1.4)
+-------------------------------------
+
+From release 1.4 the feed-point configurations include the kit's cell views, as
+every sign-off configuration does (``runs/timing_correlation.rst``), and power
+rises by 2.1 to 2.2%. Release 1.4's run (``runs/release_1_4.rst``, a clean
+checkout of ``ef68b9d``) repeated ``make feed-points`` (21.7 minutes, 2.1 GiB)
+and the two runs at 750 um (``make -j2 eco3-feed-wide compact-feed-wide``, 11.3
+minutes, 4.1 GiB):
+
+.. code-block:: text
+
+     drop/VDD: 0.28525 % (at most 3), 3.42 mV at clkbuf_4_3_0_clknet_band_0_core_clk (559.92, 34.527)
+     drop/VSS: 0.28042 % (at most 3), 3.36 mV at _088308_ (595.732, 37.62)
+     VDD: busiest feed point (587.8, 449) takes 2.23 mA, 0.98 mV across 0.44 ohm of TopVia2 (outside the run's model)
+   PASS feed drop: 0.285% (3.42 mV), within the block's share of 0.5%
+     drop/VDD: 0.351 % (at most 3), 4.21 mV at _058169_ (710.03, 56.368)
+     drop/VSS: 0.31733 % (at most 3), 3.81 mV at _060438_ (679.146, 60.15)
+     VDD: busiest feed point (59.08, 449) takes 2.70 mA, 1.19 mV across 0.44 ohm of TopVia2 (outside the run's model)
+   PASS feed drop: 0.351% (4.21 mV), within the block's share of 0.5%
+
+========================= =============== =============== =============== ===============
+Pitch of TopMetal2        ECO 3, VDD      ECO 3, VSS      derivative, VDD derivative, VSS
+========================= =============== =============== =============== ===============
+every pin shape fed       0.099%          0.093%          0.112%          0.109%
+450 um                    0.285%          0.280%          0.351%          0.317%
+750 um                    0.673%          0.647%          0.827%          0.776%
+========================= =============== =============== =============== ===============
+
+The pins-fed row is the release run's. The worst VDD cells are those of the
+earlier runs, and each figure rose by 1 to 3%. From 450 to 750 um the strap
+part grows 3.1 times in ECO 3 and 3.0 times in the derivative. Scaled by the
+square of the pitch from either run, the largest pitch is now about 550 to 570
+um for the derivative and 630 to 660 um for ECO 3, and 450 um keeps 0.15% of
+the share in reserve on the derivative. ``make feed-check-bad`` rejected its
+three bad reports again.
+
 Not checked
 -----------
 
 * Only the south alignment was run. The north ends hang unfed for at most
   424 um (derivative) and 129 um (ECO 3) at 450 um, and draw less current.
 * The base, ECO 1 and ECO 2 were not run. They have ECO 3's grid and draw
-  94.2 to 94.3 mW against its 94.7 mW.
+  94.2 to 94.3 mW against its 94.7 mW (96.26 to 96.32 mW against 96.76 mW on
+  the kit's views).
 * The drop across the TopVia2 arrays and in the chip's TopMetal2 straps is
   the chip's, and is not in these figures.

@@ -53,3 +53,8 @@ release 1.3; make release in a clean checkout of 3ff13a1; loop clamp,0.147,0.000
 release 1.3; make release in a clean checkout of 3ff13a1; loop clamp and lost-fringe flag,0.146,0.000,0.103,,0,1100599
 release 1.3; make release in a clean checkout of 3ff13a1; step path checks,0.101,0.000,0.102,,0,1105331
 release 1.3; make release in a clean checkout of 3ff13a1; compact derivative,0.366,0.000,0.088,1,0,1087662
+release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; base,0.118,0.000,0.081,0,0,1098928
+release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; loop clamp,0.118,0.000,0.081,,0,1099965
+release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; loop clamp and lost-fringe flag,0.117,0.000,0.085,,0,1100599
+release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; step path checks,0.072,0.000,0.084,,0,1105331
+release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; compact derivative,0.168,0.000,0.074,1,0,1087662

@@ -175,10 +175,10 @@ The sign-off with the kit's views
 
 The sign-off can be given other cell views for each corner (``lib`` of a
 ``[[corner]]`` entry in the project's file). ``signoff/atrium_pm.kit_views.toml``
-names the kit's own views at the three corners, and ``make kit-views-timing``
-runs the sign-off's timing group with it on the base, ECO 3 and the derivative
-(``--only timing``, two jobs, about 14 minutes and 3 GiB each). All eight
-timing checks pass on each:
+names the kit's own views at the three corners. In release 1.3, ``make
+kit-views-timing`` (since removed) ran the sign-off's timing group with it on
+the base, ECO 3 and the derivative (``--only timing``, two jobs, about 14
+minutes and 3 GiB each). All eight timing checks passed on each:
 
 .. code-block:: text
 
@@ -207,6 +207,49 @@ the kit-view sign-off is the extraction: 0.107 ns of worst slack on the
 derivative, whose flow report ends on ``ext_pos[21]``, where the extraction
 weighs more than the 0.076 ns on the sign-off's worst path, and 0 to 5 ps on
 the SRAM reads of the base and ECO 3.
+
+The sign-off of record on the kit's views
+-----------------------------------------
+
+From release 1.4 on, every sign-off configuration of the project includes
+``signoff/atrium_pm.kit_views.toml``: the five release configurations, the two
+feed-point and the two extra-rule configurations. The separate kit-view
+configurations and ``make kit-views-timing`` were removed with that change.
+The runs that recorded the new figures (``--only timing,power --record``, two
+jobs each, all five side by side, about 20 minutes) gave:
+
+.. code-block:: text
+
+   figures: power_mw=96.258 period_ns=7.5 setup_slack_ns=0.11795 hold_slack_ns=0.081024 ...   (base)
+   figures: power_mw=96.317 period_ns=7.5 setup_slack_ns=0.11794 hold_slack_ns=0.081024 ...   (ECO 1)
+   figures: power_mw=96.296 period_ns=7.5 setup_slack_ns=0.11734 hold_slack_ns=0.085116 ...   (ECO 2)
+   figures: power_mw=96.758 period_ns=7.5 setup_slack_ns=0.072053 hold_slack_ns=0.08437 ...   (ECO 3)
+   figures: power_mw=94.451 period_ns=7.5 setup_slack_ns=0.16787 hold_slack_ns=0.074078 ...   (derivative)
+
+The timing figures of the base, ECO 3 and the derivative equal those of the
+kit-view runs above. Power rises by 2.1 to 2.2% in every layout (94.23 to 96.26
+mW in the base, 92.47 to 94.45 mW in the derivative). At the typical corner the
+two copies differ in 394 capacitance ranges, 58 other capacitances, 6 leakage
+figures and about 1,900 lines of tables (a ``diff`` of the two files), and
+which of them raises the power was not split. Both moves exceed the 2% that the
+sign-off's ``record`` check allows, so the figures were recorded in
+``runs/signoff.csv`` before the release run (``runs/release_1_4.rst``).
+
+The run folders show where each view comes from. Every timing and power
+script names the kit's standard-cell Liberty at its corner and the kit's file
+of the two-port SRAM. The single-port SRAM's Liberty is still the flow
+platform's copy: the locked ``[[macro]]`` entry gives only the macro's name,
+the sign-off reads the platform's folder for it, and it writes a repaired copy
+into the run folder (``liberty/``) in which the quoted ``max_capacitance :
+"6.4e-14"`` of ``A_DOUT`` becomes ``0.064``. That copy equalled the kit's file
+byte for byte. A trial with a ``[[macro]]`` entry of the project's naming the
+kit's files added them as a second ``read_liberty`` of the same library rather
+than replacing the first, so it was not kept. The same trial with signoff 1.6d,
+on the base's final layout in release 1.4's session, gave the same script: the
+repaired copy is read first and the kit's file after it, and the timing group
+read the recorded +0.117947 ns of setup and +0.081024 ns of hold. The item stays in
+``signoff/pending`` with this finding, and ``make sram-views`` holds the
+platform's copy to the kit's file line by line.
 
 Commands
 --------
@@ -245,11 +288,5 @@ Open
   measured (4 to 16 ps).
 - The shift mode, the typical corner and hold paths were compared by their
   worst figure only, not path by path.
-- Sign-off's default of the platform's cell Liberty is the sign-off command's.
-  It stands in ``signoff/pending`` as a tool item. ``make kit-views-timing``
-  and ``make routed-slack`` stand in for it. The release configurations keep
-  the default views, which release 1.3's release run used; they take the kit's
-  views with ``signoff/atrium_pm.kit_views.toml`` in their includes at the
-  next release run.
-- ECO 1 and ECO 2 were not timed with the kit's views by the sign-off. Their
-  routed reports read +0.113 and +0.112 ns of setup and +0.091 ns of hold.
+- The single-port SRAM's view comes from the flow platform's copy, as above,
+  a tool item in ``signoff/pending``.
