@@ -1,10 +1,10 @@
 Release 1.4: the sign-off of record on the kit's cell views
 ===========================================================
 
-This run hands over release 1.4. Its five layouts are those of releases 1.2 and
-1.3, unchanged: the base, the loop clamp (ECO 1), the lost-fringe flag (ECO 2),
-the step path checks (ECO 3) and the compact derivative. The release changes
-how they are judged and written:
+This run hands over release 1.4, commit ``508ce90``. Its five layouts are those
+of releases 1.2 and 1.3, unchanged: the base, the loop clamp (ECO 1), the
+lost-fringe flag (ECO 2), the step path checks (ECO 3) and the compact
+derivative. The release changes how they are judged and written:
 
 * Every sign-off configuration of the project includes
   ``signoff/atrium_pm.kit_views.toml`` and times the standard cells with the
