@@ -62,6 +62,15 @@ diff -ruN ma/model/datapath.py mb/model/datapath.py
 diff -ruN sa/model/studies.py sb/model/studies.py
 --- a/model/studies.py
 +++ b/model/studies.py
+@@ -489,7 +489,7 @@
+           f"cycles from preset_load until pos_out stays within 4 LSB of its settled path")
+     worst = 0
+     for word in (0, top_word, -top_word):
+-        for start, target in ((0, -full), (0, full - 1), (-full, 0), (full - 1, 0)):
++        for start, target in ((0, -full), (0, full - 1), (-full, 0), (full - 1, 0), (-(1 << 36), full - 1)):
+             cycles = 6000
+             commands = [Command(100, preset={0: start}), Command(3000, preset={0: target})]
+             beats, trace = synthetic_axis(word, cycles, commands)
 @@ -549,6 +549,53 @@
            f"{', '.join(f'{c} (to {invalid[c]})' for c in changes)}, first beat with tuser[1] = 0 in cycle {valid}")
  

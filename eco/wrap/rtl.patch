@@ -1,4 +1,4 @@
-diff -ruN a/rtl/pm_regs.sv b/rtl/pm_regs.sv
+diff -ruN a/rtl/pm_regs.sv b2/rtl/pm_regs.sv
 --- a/rtl/pm_regs.sv
 +++ b/rtl/pm_regs.sv
 @@ -279,8 +279,8 @@
@@ -25,7 +25,7 @@ diff -ruN a/rtl/pm_regs.sv b/rtl/pm_regs.sv
    assign cfg_start = wr_commit && wr_kind == R_COMMAND && wr_data != 32'd0;
    assign cfg_busy_now = cfg_busy | cfg_start;
  
-diff -ruN a/rtl/pm_unwrap.sv b/rtl/pm_unwrap.sv
+diff -ruN a/rtl/pm_unwrap.sv b2/rtl/pm_unwrap.sv
 --- a/rtl/pm_unwrap.sv
 +++ b/rtl/pm_unwrap.sv
 @@ -54,6 +54,29 @@
