@@ -10,6 +10,7 @@ include eco/eco.mk
 include eco/upsets.mk
 include eco/layout.mk
 include flow/compact.mk
+include eco/wrap.mk
 include tools/eco_equiv.mk
 include flow/feed.mk
 
@@ -37,9 +38,10 @@ ci:
 	@mkdir -p $(BUILD)/ci
 	@scripts/ci_steps.sh $(BUILD)/ci
 
-# Sign-off: the whole flow to GDS and the hand-off views, the sign-off command, and the project's own checks of the
-# targets that the command does not measure, on the final layout and netlist; then the same for the three late
-# changes and the compact derivative, and last the static drop of ECO 3 and the derivative fed as the chip feeds them
+# Sign-off: the whole flow to GDS, the three late changes and the compact derivative, the position wrap patched into
+# each of those five layouts with its hand-off views and equivalence, the sign-off command and the project's own
+# checks of the targets that the command does not measure on each wrapped layout, and last the static drop of ECO 3
+# and the derivative fed as the chip feeds them
 FINAL_CHECKS = CHECK_DEF=$(BUILD)/final/atrium_pm.def CHECK_NETLIST=$(BUILD)/final/atrium_pm.v
 
 # The five sign-off runs take two jobs each, and at most four run at once, with the fifth starting when one ends.
@@ -47,19 +49,24 @@ FINAL_CHECKS = CHECK_DEF=$(BUILD)/final/atrium_pm.def CHECK_NETLIST=$(BUILD)/fin
 # at four jobs had needed 55 GB; the peak of one run at two jobs and of the whole release run are recorded in
 # runs/release_1_2.rst.
 SIGNOFF_JOBS = 2
-signoff: final gds route-timing views eco1 eco2 eco3 eco1-views eco2-views eco3-views eco1-equiv eco2-equiv eco3-equiv compact
-	$(MAKE) -j4 compact-signoff-full signoff-full eco1-signoff-full eco2-signoff-full eco3-signoff-full
-	$(MAKE) signoff-base-checks
-	$(MAKE) eco1-checks
-	$(MAKE) eco2-checks
-	$(MAKE) eco3-checks
-	$(MAKE) compact-checks
+signoff: final gds eco1 eco2 eco3 compact wrap wrap-views wrap-equiv
+	$(MAKE) wrap-signoff-full
+	$(MAKE) wrap-checks
 	$(MAKE) feed-points
 	$(MAKE) routed-slack routed-slack-bad
 	$(MAKE) sram-views sram-views-bad
 
 # The release bars, on the same builds and in the same schedule: nothing may be open.
 release:
+	$(MAKE) wrap-signoff-release
+
+# Release 1.4's five layouts, without the position wrap, as they were signed off
+.PHONY: signoff-1-4 release-1-4
+signoff-1-4: final gds route-timing views eco1 eco2 eco3 eco1-views eco2-views eco3-views eco1-equiv eco2-equiv eco3-equiv \
+		compact
+	$(MAKE) -j4 compact-signoff-full signoff-full eco1-signoff-full eco2-signoff-full eco3-signoff-full
+	$(MAKE) signoff-base-checks eco1-checks eco2-checks eco3-checks compact-checks
+release-1-4:
 	$(MAKE) -j4 compact-signoff-release signoff-release eco1-signoff-release eco2-signoff-release eco3-signoff-release
 
 signoff-release: $(FINAL_DIR)/atrium_pm.def $(FINAL_DIR)/atrium_pm.gds $(SYNTH_DIR)/atrium_pm.v
@@ -74,14 +81,14 @@ signoff-base-checks:
 # Routed timing in the flow's reports
 # The flow's routed reports time the kit's cell views, as the sign-off does, and must show no negative slack in any
 # scene of the five layouts.
-ROUTED_REPORTS = $(foreach dir,$(BUILD) $(ECO1_DIR) $(ECO2_DIR) $(ECO3_DIR) $(COMPACT_DIR),$(dir)/final/timing.rpt)
+ROUTED_REPORTS = $(foreach dir,$(WRAP_DIRS),$(dir)/final/timing.rpt)
 routed-slack:
 	python3 scripts/check_routed_slack.py $(ROUTED_REPORTS)
 
 # The check must fail on a report whose setup slack is negative and on one cut short.
 routed-slack-bad:
-	sed '2s/^func_slow \( *\)0\./func_slow \1-0./' $(COMPACT_DIR)/final/timing.rpt > $(BUILD)/bad_timing_negative.rpt
-	head -3 $(COMPACT_DIR)/final/timing.rpt > $(BUILD)/bad_timing_short.rpt
+	sed '2s/^func_slow \( *\)0\./func_slow \1-0./' $(WRAP_COMPACT_DIR)/final/timing.rpt > $(BUILD)/bad_timing_negative.rpt
+	head -3 $(WRAP_COMPACT_DIR)/final/timing.rpt > $(BUILD)/bad_timing_short.rpt
 	@for report in $(BUILD)/bad_timing_negative.rpt $(BUILD)/bad_timing_short.rpt; do \
 		if python3 scripts/check_routed_slack.py $$report; then echo "the slack check passed $$report"; exit 1; fi; done
 	@echo "the slack check rejects both bad reports, as it must"
