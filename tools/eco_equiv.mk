@@ -2,7 +2,7 @@
 
 # Each late change's routed netlist against its changed RTL, guided by the base's synthesis, which the patched
 # netlist keeps outside the patch
-.PHONY: eco1-equiv eco2-equiv eco3-equiv
+.PHONY: eco1-equiv eco2-equiv eco3-equiv wrap-equiv
 eco1-equiv: $(ECO1_DIR)/equiv/pass
 eco2-equiv: $(ECO2_DIR)/equiv/pass
 eco3-equiv: $(ECO3_DIR)/equiv/pass
@@ -15,3 +15,21 @@ $(ECO2_DIR)/equiv/pass: $(ECO2_DIR)/final/atrium_pm.v $(ECO2_DIR)/src.files $(BU
 $(ECO3_DIR)/equiv/pass: $(ECO3_DIR)/final/atrium_pm.v $(ECO3_DIR)/src.files $(BUILD)/synth/atrium_pm.v tools/tools.mk tools/eco_equiv.mk
 	$(call equivalence,$(ECO3_DIR)/equiv,$(ECO3_DIR)/final/atrium_pm.v,$$(ls $(ECO3_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
 	touch $@
+
+# Each revision with the position wrap against its wrapped RTL, guided by the synthesis that its layout came from
+$(WRAP_BASE_DIR)/equiv/pass: $(WRAP_BASE_DIR)/final/atrium_pm.v $(WRAP_BASE_DIR)/src.files tools/tools.mk
+	$(call equivalence,$(WRAP_BASE_DIR)/equiv,$<,$$(ls $(WRAP_BASE_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
+	touch $@
+$(WRAP_ECO1_DIR)/equiv/pass: $(WRAP_ECO1_DIR)/final/atrium_pm.v $(WRAP_ECO1_DIR)/src.files tools/tools.mk
+	$(call equivalence,$(WRAP_ECO1_DIR)/equiv,$<,$$(ls $(WRAP_ECO1_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
+	touch $@
+$(WRAP_ECO2_DIR)/equiv/pass: $(WRAP_ECO2_DIR)/final/atrium_pm.v $(WRAP_ECO2_DIR)/src.files tools/tools.mk
+	$(call equivalence,$(WRAP_ECO2_DIR)/equiv,$<,$$(ls $(WRAP_ECO2_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
+	touch $@
+$(WRAP_ECO3_DIR)/equiv/pass: $(WRAP_ECO3_DIR)/final/atrium_pm.v $(WRAP_ECO3_DIR)/src.files tools/tools.mk
+	$(call equivalence,$(WRAP_ECO3_DIR)/equiv,$<,$$(ls $(WRAP_ECO3_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
+	touch $@
+$(WRAP_COMPACT_DIR)/equiv/pass: $(WRAP_COMPACT_DIR)/final/atrium_pm.v $(WRAP_ECO3_DIR)/src.files tools/tools.mk
+	$(call equivalence,$(WRAP_COMPACT_DIR)/equiv,$<,$$(ls $(WRAP_ECO3_DIR)/src/rtl/*.sv | sort),$(COMPACT_DIR)/synth/stages)
+	touch $@
+wrap-equiv: $(foreach dir,$(WRAP_DIRS),$(dir)/equiv/pass)
