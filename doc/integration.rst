@@ -188,7 +188,10 @@ After power-on either reset can be asserted alone:
 * A core reset restarts tracking and the stream and returns the core to its
   reset configuration. The register file keeps its contents, and software
   applies its configuration again and presets each axis. Commands that land
-  during the reset are dropped.
+  during the reset are dropped. ``core_rst_n`` is the streams' reset
+  (ARESETn). The link serializer must take it too, because the beat registers
+  clear asynchronously when it is asserted and a beat that meets the assertion
+  is lost.
 * A fabric reset returns the AHB-Lite slave, ``IRQ_ENABLE``, ``READ_HI`` and
   ``irq`` to their defaults and leaves tracking, the stream, the applied
   configuration and the held registers as they are. A master that shares

@@ -78,7 +78,8 @@ of one domain alone never changes the held registers or the state of a
 crossing.
 
 The core leaves reset at the second rising edge of ``core_clk`` after
-``core_rst_n`` rises. We call the cycle that starts at that edge cycle 0. The
+``core_rst_n`` rises. We call the cycle that starts at that edge cycle 0. When
+``test_mode`` is 1, cycle 0 is the core cycle in which ``core_rst_n`` rises. The
 ADC word presented during cycle ``n`` is sample ``s(n)``. The fabric logic leaves
 reset at the second rising edge of ``fab_clk`` after ``fab_rst_n`` rises. ADC
 data and the strobe are not sampled into any state while the core is in reset,
@@ -110,18 +111,19 @@ registers keep their values and read back what was last written, so an
 ``APPLY`` after a fabric reset reloads the configuration that software last
 wrote. A transfer of the configuration crossing that started before the fabric
 reset lands normally with its held data. A write to a held register or to
-``COMMAND`` whose last data-phase edge meets the assertion of ``fab_rst_n``
-either takes full effect or none. A ``COMMAND`` write then starts its transfer
-with all its bits, or does nothing.
+``COMMAND`` whose data phase meets the assertion of ``fab_rst_n`` can leave that
+register undefined, and a ``COMMAND`` write can then start a transfer with
+undefined bits. After such a reset software writes the held registers again
+before it applies.
 
 The synchronized status levels (``IRQ_STATUS`` and the CORR_STOPPED that the
 table rule uses) restart from 0 and show the core's levels again two fabric
 cycles after the fabric logic leaves reset.
 
-A fabric reset that is asserted during a correction table access can leave the
-table contents undefined, because it changes the inputs of the table's
+A fabric reset that is asserted during an accepted correction table access can
+leave the table contents undefined, because it changes the inputs of the table's
 fabric port while that port is being clocked. Software reloads the table after
-such a reset.
+such a reset. A refused access never reaches the table.
 
 Fabric's view of the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,7 +170,10 @@ Accesses during and after resets
   from the third edge after ``fab_rst_n`` rises.
 * A core-side read that waits when the core enters reset ends with ERROR, or
   with OKAY and a value that the core had formed before the reset. It never
-  returns a value formed during or after the reset.
+  returns a value formed during or after the reset. A core-side read whose
+  address phase falls after ``core_rst_n`` falls and before the view is asserted
+  ends with ERROR, or with OKAY and a value that the core formed after the
+  reset.
 * A ``COMMAND`` write that waits when the core enters reset ends with ERROR, or
   with OKAY if the previous transfer is acknowledged before the view is
   asserted. Its command then lands in the reset and is dropped as described
@@ -200,8 +205,8 @@ Bits of a beat   Content
 A velocity LSB is 2^-24 of a cycle per sample, that is 7.947 Hz of Doppler or
 1.2576 um/s. A velocity of 2.2 m/s reads 1,749,308.
 
-The beats of the first 14 cycles after a reset carry the pipeline's reset values.
-The first beat that carries a measured position is the one in cycle 14.
+The beats of cycles 2, 6 and 10 carry the pipeline's reset values. The velocity
+is measured from the beat of cycle 14 and the position from the beat of cycle 26.
 
 Strobe and data age
 ~~~~~~~~~~~~~~~~~~~
@@ -247,10 +252,13 @@ transfer to the block is in its data phase, also while ``ahb_hsel`` is low. An
 ERROR response takes two cycles, the first with ``ahb_hreadyout`` low, as
 AHB-Lite requires.
 
-Fabric-local registers answer with no wait state. Held data and ``COMMAND``
-wait while the configuration crossing is busy. Core-side registers and capture
-entries always wait for the read-back crossing, which must be idle before a
-read can start. Correction table accesses take one wait state.
+Fabric-local registers answer with no wait state. Writes to held registers and
+to ``COMMAND`` wait while the configuration crossing is busy. Reads of them never
+wait. Core-side registers and capture entries always wait for the read-back
+crossing, which must be idle before a read can start. Correction table accesses
+take one wait state. An access refused at its address phase, by the map, its
+size, its register's kind, the table rule or the fabric's view of the core
+reset, ends with ERROR without a wait state.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -264,13 +272,18 @@ Address      Name             Kind   Reset                        Fields
 0x000C       ``XSTATUS``      RO     see fields                   [0] CFG_BUSY, [1] CORE_RESET (fabric's view), [2] READ_BUSY
 0x0010       ``IRQ_STATUS``   RO     0                            [k] MISMATCH of axis k, [8+k] INVALID of axis k (synchronized levels)
 0x0014       ``IRQ_ENABLE``   RW     0x0000_0007                  [k] enables MISMATCH of axis k onto ``irq``
-0x0018       ``READ_HI``      RO     0                            upper word of the last 64-bit read (``POSITION_LO`` or a capture entry)
+0x0018       ``READ_HI``      RO     0                            upper word of the last 64-bit read (``POSITION_LO`` or a capture entry) that ended with OKAY
 ============ ================ ====== ============================ =============================================
 
 ``irq`` is the OR of ``IRQ_STATUS[k] & IRQ_ENABLE[k]`` over the axes, registered on
 ``fab_clk``. It stays high until software clears the mismatch flag with
 ``COMMAND.CLEAR`` and the cleared level has crossed back (about four fabric
 cycles).
+
+A change of a core level reaches the fabric at the third rising edge of
+``fab_clk`` after it, or the fourth when the first of those edges follows the
+change by less than 2 ns. A read or table access whose address phase falls on
+that edge or later sees it, and ``irq`` changes at that edge.
 
 ``XSTATUS.CFG_BUSY`` is 1 while a transfer of the configuration crossing is
 unacknowledged. ``XSTATUS.READ_BUSY`` is 1 while the read-back crossing holds a
@@ -311,8 +324,8 @@ Offset Name              Kind   Reset       Fields
 0x14   ``POSITION_LO``   core   0           [31:0] low word of the axis's current output word; the upper word goes to ``READ_HI``
 ====== ================= ====== =========== ===============================================================
 
-The output word is ``{velocity, position}`` as in a regular beat, taken in the core
-cycle in which the request arrives.
+The output word is ``{vel_out, pos_out}`` of the plan in the core cycle in which
+the request arrives.
 
 Capture and correction windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,8 +346,12 @@ live in the correction SRAM.
 COMMAND
 ~~~~~~~
 
-A write to ``COMMAND`` with any bit set starts one transfer of the configuration
-crossing. All the bits of one write act in the same core cycle, the landing cycle.
+A write to ``COMMAND`` with any bit set, in a field or not, starts one transfer
+of the configuration crossing. All the bits of one write act in the same core
+cycle, the landing cycle. A command lands in the core cycle that begins at the
+second rising edge of ``core_clk`` after the fabric edge that ends the write's
+data phase, or at the third when the first follows that edge by less than 2 ns
+at the pins.
 
 ========= =========== ===================================================================================
 Bits      Name        Action in the core
@@ -387,7 +404,8 @@ Capture reads against writes and freeze
    axis is not frozen, in the core cycle in which the request arrives, ends with
    ERROR. While frozen, entry ``i`` is the beat written ``256 - i`` beats before the
    freeze. Entries older than the beats written since the last core reset are
-   undefined. Each regular or strobe beat is written, as it was sent.
+   undefined. Each regular or strobe beat is written, as it was sent. Software
+   reads capture entries once ``AXIS_STATUS.FROZEN`` reads 1.
 
 Accesses around resets
    The outcome of every access that meets a reset, or that follows one, is given

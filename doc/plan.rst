@@ -194,7 +194,10 @@ Residual add, sampled every fourth cycle::
                    vel_raw <= (im - ir)[31:8]                  24 bits
     when cnt = 0:  pos_out <= pos_raw, vel_out <= vel_raw
 
-Lost-fringe flag (second late change, not built). The flag is to test the
+Lost-fringe flag (second late change). The second late change builds the flag
+on the oscillators' per-cycle ``step``, as :doc:`interface` gives it. The rule
+that the requirement asks for, on the measured phase step with the residual
+included, is not built (DR-19). That rule's flag is to test the
 measured phase step, which includes the residual, not the oscillator's step. An
 ADC phase jump above a quarter fringe must set it, and steady motion at 2.2 m/s
 must not. The model shows that a per-sample test cannot do this. The loop and
