@@ -567,3 +567,53 @@ of DR-33 and DR-34, and the power and its split are stated instead
        derivative.
      - open until a later layout. Release 1.2 passes the clock check with
        at most 6 sinks on any leaf
+
+Review of the position wrap
+---------------------------
+
+A preset near an end of the 40-bit range, followed by travel across the end,
+sent valid beats up to 1.3 m off for about 230 cycles, because the output
+filter took the wrapped accumulator as a plain number. The mend (:doc:`plan`,
+"Output filter") was given with the requirements, the plan, the model and the
+wrapped RTL of ``pm_unwrap`` to a reviewer who had no part in it. The reviewer
+drove the model with crossings at 14 speeds either way, with and without
+correction, 60 runs standing at an end with dithered phase, the ADC signals
+at -2.2 to +2.2 m/s with strobes, and 60,736 runs of single presets, pairs
+and trains of presets, and compared ``pm_unwrap`` alone and with the back end
+in simulation against the model. Every valid beat lay within 4 LSB of the
+position modulo 2^40, and the RTL matched the model bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-37
+     - high
+     - A preset to 0x7F_FFB4_FFFF with the relative phase rising 4,096 LSB a
+       cycle: about 1,200 cycles later the accumulator passes +2^39 - 1, the
+       sum of four steps by 2^40, and beats with ``tuser[1]`` clear lie up to
+       5.06 x 10^11 LSB off for about 230 cycles.
+     - The sum of four and each stage take their operands half a range round
+       where the samples lie next to an end, so the filter is linear modulo
+       2^40. A layout patch of every revision.
+     - The wrap run of the testbench at the end of the preset run (both ends,
+       every axis, at +-2.2 m/s), which fails on the unwrapped RTL
+       (``make wrap-bench-old``); the model's study ``wrap``; the equivalence
+       of each patched layout.
+     - closed: :doc:`verification`, ``runs/position_wrap.rst``
+   * - DR-38
+     - low
+     - The settling time that INVALID covers was given as 277 cycles (RTL
+       comment) and 288 cycles (plan), from jumps of 2^39 alone. A preset from
+       -2^36 to 2^39 - 1 at rest settles in 292 cycles, and the review's sweep
+       of 20,736 presets at nine speeds in 297.
+     - The plan and the comment give under 300 cycles, still within the 512
+       cycles of INVALID. The model's preset study includes the 292-cycle case.
+     - ``python3 model/studies.py preset`` on a wrapped copy.
+     - closed

@@ -41,6 +41,14 @@ The views of each revision are built by ``make`` in ``build/views`` (base),
 ``build/eco1/views`` (loop clamp alone), ``build/eco2/views`` (both changes of
 release 1.0) and ``build/eco3/views`` (release 1.1).
 
+Every revision and the compact derivative then take the position wrap, a patch
+of 69 cells of their routed layout, so that a position that passes an end of
+its 40-bit range keeps its beats on the path modulo 2^40 (:doc:`plan`, "Output
+filter"). Nothing changes at the ports, in the registers, the clock tree or
+the pins. The views of the wrapped layouts are in ``build/wrap_base/views``,
+``build/wrap_eco1/views``, ``build/wrap_eco2/views``, ``build/wrap_eco3/views``
+and ``build/wrap_compact/views``, and these are the layouts that the chip takes.
+
 Compact derivative
 ------------------
 

@@ -205,6 +205,11 @@ Bits of a beat   Content
 A velocity LSB is 2^-24 of a cycle per sample, that is 7.947 Hz of Doppler or
 1.2576 um/s. A velocity of 2.2 m/s reads 1,749,308.
 
+The position is taken modulo 2^40. Travel past +2^39 - 1 goes on from -2^39 and
+the other way, and a beat with ``tuser[1]`` clear carries the position modulo
+2^40 there as anywhere else. The base's own RTL lacks this; every delivered
+layout has it (:doc:`plan`, "Output filter").
+
 The beats of cycles 2, 6 and 10 carry the pipeline's reset values. The velocity
 is measured from the beat of cycle 14 and the position from the beat of cycle 26.
 

@@ -433,11 +433,13 @@ Preset
 Each preset sets INVALID, which clears 512 cycles later. We first drove one
 axis with channel records whose relative phase advances by a fixed word, with
 no residual, and preset it by 2^39 either way, once to and once from the ends
-of the range. ``pos_out`` then came within 4 LSB of its settled path, and stayed
-there, at most 288 cycles after ``preset_load`` (the settled path is the same run
-without the second preset, moved by the jump). The slowest cases were at rest,
-and at 0.104 fringe per cycle either way the jumps took 276 to 284 cycles
-(``python3 model/studies.py preset``).
+of the range, and from -2^36 to 2^39 - 1. ``pos_out`` then came within 4 LSB of
+its settled path, and stayed there, at most 292 cycles after ``preset_load``
+(the settled path is the same run without the second preset, moved by the
+jump). The slowest case was the preset from -2^36 at rest, and at 0.104 fringe
+per cycle either way the jumps took 276 to 280 cycles (``python3
+model/studies.py preset`` on a copy with the position wrap). The design review's
+sweep of 20,736 presets found at most 297 cycles (DR-38).
 
 With the ADC signals, a preset from near 0 to -481,036,337,152 LSB (-2^39 +
 2^36) landing in cycle 8,000 gives the following, at rest and at +2.2 m/s.
@@ -449,12 +451,34 @@ beats with ``tuser[1]`` = 1 after the landing   128          128
 first beat with ``tuser[1]`` = 0                cycle 8,514  cycle 8,514
 its error against the settled path              0 LSB        0 LSB
 largest error from there to cycle 12,000        0 LSB        0 LSB
-last beat more than 4 LSB off                   cycle 8,274  cycle 8,274
+last beat more than 4 LSB off                   cycle 8,274  cycle 8,278
 =============================================== ============ ============
 
 A preset landing in cycle 2,000 clears INVALID in cycle 2,513. Two more landing
 in cycles 5,000 and 5,200 set it in cycle 5,002 and clear it in cycle 5,713,
 512 cycles after the second one's ``preset_load``.
+
+Position wrap
+~~~~~~~~~~~~~
+
+The position wraps at the ends of its 40-bit range, and the output filter
+follows it there (:doc:`plan`, "Output filter"). We preset one axis so that it
+passes an end about 1,000 cycles after the landing and compared every beat with
+``tuser[1]`` = 0 against a run preset half a range lower, which never reaches an
+end, moved by half a range (``python3 model/studies.py wrap`` on a copy with the
+position wrap).
+
+======================================================== ============ =============
+Run                                                      Valid beats  Largest error
+======================================================== ============ =============
+fixed word of 0.1043, 0.01 and 0.0001 fringe a cycle, up 1,247 each   0 LSB
+the same, down                                           1,247 each   0 LSB
+ADC signals at +2.2 and -2.2 m/s                         1,372 each   0 LSB
+======================================================== ============ =============
+
+The model without the wrap gives up to 5.06 x 10^11 LSB in the same runs. Every
+case file written by the model with the wrap equals the one without it, since
+no case reaches an end.
 
 Phase jumps
 ~~~~~~~~~~~

@@ -145,8 +145,9 @@ from L + 512 on. A preset in that time starts the count again, and after a core
 reset ``invalid`` stays 1 until 512 cycles after a preset. The filter works in
 floor arithmetic and settles into a dead band of 4 LSB, not onto the exact
 value. In the model ``pos_out`` stays within 4 LSB of its settled path from at
-most 288 cycles after ``preset_load``, for jumps of 2^39 either way at rest and
-at 0.104 fringe per cycle either way (:doc:`model`, section "Preset"), so 512
+most 292 cycles after ``preset_load`` for the jumps of the model's preset study,
+at rest and at 0.104 fringe per cycle either way, and under 300 cycles for any
+preset of the design review's sweep (:doc:`model`, section "Preset"), so 512
 cycles leave a wide margin.
 
 Nonlinearity correction (``pm_nonlin_corr``). While the applied CORR_EN is 1,
@@ -175,11 +176,26 @@ output::
     a1 <= acc_a    a2 <= a1
     u = a2 + sign-extend(corr)                              40 bits, not a register
     u1 <= u    u2 <= u1    u3 <= u2
-    s4 <= u + u1 + u2 + u3                                  42 bits
-    z1 <= z1 + (((s4 << 1) - z1) >>> 3)                     43 bits, 3 fractional bits
-    z2 <= z2 + ((z1 - z2) >>> 3)
-    z3 <= z3 + ((z2 - z3) >>> 3)
-    z4 <= z4 + ((z3 - z4) >>> 3)
+    s4 <= u + u1 + u2 + u3                                  42 bits, turned where u1 lies next to an end
+    z1 <= z1 + (((s4 << 1) - z1) >>> 3)                     43 bits, 3 fractional bits, turned where z1 does
+    z2 <= z2 + ((z1 - z2) >>> 3)                            turned where z2 lies next to an end
+    z3 <= z3 + ((z2 - z3) >>> 3)                            turned where z3 does
+    z4 <= z4 + ((z3 - z4) >>> 3)                            turned where z4 does
+
+The position wraps at the ends of its 40-bit range, and the filter follows it
+there. A value lies next to an end where its top two bits are 01 or 10. A turned
+adder takes each operand half a range round by inverting its top bit (bit 39 of
+the samples, bit 42 of a stage's input and own register), so that the end falls
+on zero, and inverts the top bit of its result (bit 41 of ``s4``, bit 42 of the
+stage). That changes the frame and not the value. Where no sample crosses an end,
+both ways give the same bits, and where one does, the filter is linear modulo
+2^40. For example, at +2.2 m/s the samples pass from 0x7F_FFFF_xxxx to
+0x80_0000_xxxx, ``u1`` lies next to the top end, and the four are added as values
+near zero. The choice rests on one register, and the samples of one sum or stage
+lie far closer together than a quarter of the range, so it can fail only across
+a jump of more than a quarter range, which only a preset makes. INVALID covers
+the filter's settling after it. The wrap is a late change patched into the
+routed database of every revision, and the base's own RTL adds without turning.
 
 ``corr`` of cycle n + 2 meets ``a2 = acc_a(n)``, so every sample gets the entry
 of its own fringe phase. Because the correction enters ahead of the filter, the

@@ -179,12 +179,14 @@ summed over the three axes.
      - 15,048
      - DR-3
    * - ``preset``
-     - ``workload``
+     - ``workload``, then ``speed_pos`` and ``speed_neg`` with the position wrap
      - INVALID on the stream and in ``AXIS_STATUS`` around presets at speed:
        one after a core reset, two about 415 cycles apart (the second while
-       INVALID is still set), and one with INVALID clear
-     - 15,048
-     - DR-16
+       INVALID is still set), and one with INVALID clear. In the revisions
+       with the position wrap, presets that carry every axis across the top
+       and the bottom end of the range
+     - 15,048; 27,144 with the wrap
+     - DR-16, DR-37
    * - ``config`` seed 1
      - ``speed_zero``
      - back-to-back writes with changing held data around APPLY of the reset
@@ -292,6 +294,27 @@ one preset, INVALID clear      6,161 to 6,162       6,166 to 6,670              
 
 With the base RTL, which cleared INVALID in cycle L + 1, the run fails in all
 three parts.
+
+Position across the ends of the range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the revisions with the position wrap the run ``preset`` goes on with
+``run_position_wrap`` (``+test=position_wrap`` runs it alone). In case
+``speed_pos``, with every axis at +2.2 m/s from about cycle 4,200, the bench
+presets each axis to the position, taken from the model's beats, that reaches
++2^39 - 1 about 800 cycles after the load, and in ``speed_neg`` to the one that
+reaches -2^39. It learns the offset between the stream and the model's beats
+after the preset, checks it against the preset value, and from then on compares
+every beat bit for bit with the model's beat plus that offset, modulo 2^40, so
+every beat is held to the optical position moved by the preset. It fails unless
+each axis's stream crosses the end with INVALID clear and the offset learned.
+
+On the wrapped base and ECO 3 the copies loaded in cycle 4,239 to 4,246 and the
+stream crossed the end in the beat of cycle 5,038, 280 cycles after INVALID
+cleared, on every axis in both cases. On the base's own RTL the run fails at
+the crossing (``make wrap-bench-old``): the first misplaced beat, in cycle
+5,006, reads 7ffbfcf6f4 where 7ffffcf6f4 is due, and the bench stops after 20
+errors in ``speed_pos``.
 
 Landing and arrival cycles after the case
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

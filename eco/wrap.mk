@@ -96,6 +96,8 @@ wrap-views: $(foreach dir,$(WRAP_DIRS),$(call view_files,$(dir)/views))
 WRAP_CONFIGS = atrium_pm_wrap atrium_pm_eco1_wrap atrium_pm_eco2_wrap atrium_pm_eco3_wrap atrium_pm_compact_wrap
 wrap-bench: wrap-src
 	signoff run signoff/atrium_pm_wrap.toml --only lock,design,bench -j $(ECO_JOBS) --out $(WRAP_BASE_DIR)/signoff_bench
+	signoff run signoff/atrium_pm_eco1_wrap.toml --only lock,design,bench -j $(ECO_JOBS) --out $(WRAP_ECO1_DIR)/signoff_bench
+	signoff run signoff/atrium_pm_eco2_wrap.toml --only lock,design,bench -j $(ECO_JOBS) --out $(WRAP_ECO2_DIR)/signoff_bench
 	signoff run signoff/atrium_pm_eco3_wrap.toml --only lock,design,bench -j $(ECO_JOBS) --out $(WRAP_ECO3_DIR)/signoff_bench
 
 # The testbench's wrap run alone: on the base's own RTL it must fail at a crossing, and on the wrapped base pass
@@ -136,3 +138,8 @@ wrap-checks: wrap
 		CHECK_NETLIST=$(WRAP_COMPACT_DIR)/final/atrium_pm.v SCAN_CHAINS=$(WRAP_COMPACT_DIR)/final/scan_chains.txt \
 		SCAN_DIR=$(WRAP_COMPACT_DIR)/scan XCHECK_DIR=$(WRAP_COMPACT_DIR)/xcheck \
 		check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+
+# Picture of the wrap's cells among the units, for its run record
+$(WRAP_BASE_DIR)/final/atrium_pm_patch.png: $(WRAP_BASE_DIR)/final/atrium_pm.def scripts/placement_picture.py
+	@$(unchanged) || { python3 scripts/placement_picture.py $< $@ --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+		$(addprefix --lef ,$(SRAM_LEFS)) --mark-added $(WRAP_BASE_DIR)/final/patch.txt && $(stamp) || $(failed); }

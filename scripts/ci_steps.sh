@@ -26,6 +26,8 @@ step cases-check make cases-check
 step eco1-bench make eco1-bench
 step eco2-bench make eco2-bench
 step eco3-bench make eco3-bench
+step wrap-bench make wrap-bench
+step wrap-bench-old make wrap-bench-old
 step flow make ci-flow
 step scan-shift make scan-shift
 step scan-shift-bad make scan-shift-bad
