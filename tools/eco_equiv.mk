@@ -17,19 +17,15 @@ $(ECO3_DIR)/equiv/pass: $(ECO3_DIR)/final/atrium_pm.v $(ECO3_DIR)/src.files $(BU
 	touch $@
 
 # Each revision with the position wrap against its wrapped RTL, guided by the synthesis that its layout came from
-$(WRAP_BASE_DIR)/equiv/pass: $(WRAP_BASE_DIR)/final/atrium_pm.v $(WRAP_BASE_DIR)/src.files tools/tools.mk
-	$(call equivalence,$(WRAP_BASE_DIR)/equiv,$<,$$(ls $(WRAP_BASE_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
-	touch $@
-$(WRAP_ECO1_DIR)/equiv/pass: $(WRAP_ECO1_DIR)/final/atrium_pm.v $(WRAP_ECO1_DIR)/src.files tools/tools.mk
-	$(call equivalence,$(WRAP_ECO1_DIR)/equiv,$<,$$(ls $(WRAP_ECO1_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
-	touch $@
-$(WRAP_ECO2_DIR)/equiv/pass: $(WRAP_ECO2_DIR)/final/atrium_pm.v $(WRAP_ECO2_DIR)/src.files tools/tools.mk
-	$(call equivalence,$(WRAP_ECO2_DIR)/equiv,$<,$$(ls $(WRAP_ECO2_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
-	touch $@
-$(WRAP_ECO3_DIR)/equiv/pass: $(WRAP_ECO3_DIR)/final/atrium_pm.v $(WRAP_ECO3_DIR)/src.files tools/tools.mk
-	$(call equivalence,$(WRAP_ECO3_DIR)/equiv,$<,$$(ls $(WRAP_ECO3_DIR)/src/rtl/*.sv | sort),$(BUILD)/synth/stages)
-	touch $@
-$(WRAP_COMPACT_DIR)/equiv/pass: $(WRAP_COMPACT_DIR)/final/atrium_pm.v $(WRAP_ECO3_DIR)/src.files tools/tools.mk
-	$(call equivalence,$(WRAP_COMPACT_DIR)/equiv,$<,$$(ls $(WRAP_ECO3_DIR)/src/rtl/*.sv | sort),$(COMPACT_DIR)/synth/stages)
-	touch $@
+# $(1): the wrapped revision's folder, $(2): the folder of its wrapped RTL, $(3): the stages of its synthesis
+define wrap_equivalence
+$(1)/equiv/pass: $(1)/final/atrium_pm.v $(2)/src.files tools/tools.mk
+	$$(call equivalence,$(1)/equiv,$$<,$$$$(ls $(2)/src/rtl/*.sv | sort),$(3))
+	touch $$@
+endef
+$(eval $(call wrap_equivalence,$(WRAP_BASE_DIR),$(WRAP_BASE_DIR),$(BUILD)/synth/stages))
+$(eval $(call wrap_equivalence,$(WRAP_ECO1_DIR),$(WRAP_ECO1_DIR),$(BUILD)/synth/stages))
+$(eval $(call wrap_equivalence,$(WRAP_ECO2_DIR),$(WRAP_ECO2_DIR),$(BUILD)/synth/stages))
+$(eval $(call wrap_equivalence,$(WRAP_ECO3_DIR),$(WRAP_ECO3_DIR),$(BUILD)/synth/stages))
+$(eval $(call wrap_equivalence,$(WRAP_COMPACT_DIR),$(WRAP_ECO3_DIR),$(COMPACT_DIR)/synth/stages))
 wrap-equiv: $(foreach dir,$(WRAP_DIRS),$(dir)/equiv/pass)
