@@ -1,4 +1,5 @@
-# Static drop with the chip's feed: TopMetal2 straps across the block's TopMetal1 straps
+# Static drop with the chip's feed: TopMetal2 straps across the block's TopMetal1 straps, on the delivered layouts
+# of ECO 3 and the derivative, those with the position wrap
 
 # The chip's straps of each net every FEED_PITCH um. The lowest sits 1 um short of a pitch above the south edge, so
 # that the south end of every block strap hangs unfed for a whole pitch. No alignment of the chip's straps leaves an
@@ -23,39 +24,43 @@ endef
 
 FEED_CHECK = python3 scripts/check_feed_drop.py --max-pct $(FEED_SHARE_PCT)
 
-eco3-feed: $(ECO3_DIR)/final/atrium_pm.def $(ECO3_DIR)/final/atrium_pm.gds $(ECO3_DIR)/synth/atrium_pm.v eco3-src
-	$(call feed_run,$(ECO3_DIR),signoff/atrium_pm_eco3_feed.toml,$(FEED_PITCH))
-	$(FEED_CHECK) --points $(ECO3_DIR)/feed/points_$(FEED_PITCH).toml $(ECO3_DIR)/feed/signoff_$(FEED_PITCH)/report.json
+FEED_ECO3_DIR = $(WRAP_ECO3_DIR)
+FEED_COMPACT_DIR = $(WRAP_COMPACT_DIR)
+FEED_INPUTS = $(WRAP_ECO3_DIR)/src.files $(WRAP_ECO3_DIR)/synth/atrium_pm.v wrap-compact-synth
 
-compact-feed: compact-final eco3-src
-	$(call feed_run,$(COMPACT_DIR),signoff/atrium_pm_compact_feed.toml,$(FEED_PITCH))
-	$(FEED_CHECK) --points $(COMPACT_DIR)/feed/points_$(FEED_PITCH).toml $(COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json
+eco3-feed: $(FEED_ECO3_DIR)/final/atrium_pm.def $(FEED_ECO3_DIR)/final/atrium_pm.gds $(FEED_INPUTS)
+	$(call feed_run,$(FEED_ECO3_DIR),signoff/atrium_pm_eco3_wrap_feed.toml,$(FEED_PITCH))
+	$(FEED_CHECK) --points $(FEED_ECO3_DIR)/feed/points_$(FEED_PITCH).toml $(FEED_ECO3_DIR)/feed/signoff_$(FEED_PITCH)/report.json
+
+compact-feed: $(FEED_COMPACT_DIR)/final/atrium_pm.def $(FEED_COMPACT_DIR)/final/atrium_pm.gds $(FEED_INPUTS)
+	$(call feed_run,$(FEED_COMPACT_DIR),signoff/atrium_pm_compact_wrap_feed.toml,$(FEED_PITCH))
+	$(FEED_CHECK) --points $(FEED_COMPACT_DIR)/feed/points_$(FEED_PITCH).toml $(FEED_COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json
 
 # The wider pitch must break the block's share: the check is expected to fail there.
-eco3-feed-wide: $(ECO3_DIR)/final/atrium_pm.def $(ECO3_DIR)/final/atrium_pm.gds $(ECO3_DIR)/synth/atrium_pm.v eco3-src
-	$(call feed_run,$(ECO3_DIR),signoff/atrium_pm_eco3_feed.toml,$(FEED_WIDE_PITCH))
-	@if $(FEED_CHECK) --points $(ECO3_DIR)/feed/points_$(FEED_WIDE_PITCH).toml \
-		$(ECO3_DIR)/feed/signoff_$(FEED_WIDE_PITCH)/report.json; then \
+eco3-feed-wide: $(FEED_ECO3_DIR)/final/atrium_pm.def $(FEED_ECO3_DIR)/final/atrium_pm.gds $(FEED_INPUTS)
+	$(call feed_run,$(FEED_ECO3_DIR),signoff/atrium_pm_eco3_wrap_feed.toml,$(FEED_WIDE_PITCH))
+	@if $(FEED_CHECK) --points $(FEED_ECO3_DIR)/feed/points_$(FEED_WIDE_PITCH).toml \
+		$(FEED_ECO3_DIR)/feed/signoff_$(FEED_WIDE_PITCH)/report.json; then \
 		echo "ECO 3 keeps its share at $(FEED_WIDE_PITCH) um too"; fi
 
-compact-feed-wide: compact-final eco3-src
-	$(call feed_run,$(COMPACT_DIR),signoff/atrium_pm_compact_feed.toml,$(FEED_WIDE_PITCH))
-	@if $(FEED_CHECK) --points $(COMPACT_DIR)/feed/points_$(FEED_WIDE_PITCH).toml \
-		$(COMPACT_DIR)/feed/signoff_$(FEED_WIDE_PITCH)/report.json; then \
+compact-feed-wide: $(FEED_COMPACT_DIR)/final/atrium_pm.def $(FEED_COMPACT_DIR)/final/atrium_pm.gds $(FEED_INPUTS)
+	$(call feed_run,$(FEED_COMPACT_DIR),signoff/atrium_pm_compact_wrap_feed.toml,$(FEED_WIDE_PITCH))
+	@if $(FEED_CHECK) --points $(FEED_COMPACT_DIR)/feed/points_$(FEED_WIDE_PITCH).toml \
+		$(FEED_COMPACT_DIR)/feed/signoff_$(FEED_WIDE_PITCH)/report.json; then \
 		echo "the derivative keeps its share at $(FEED_WIDE_PITCH) um too"; fi
 
 # The check must reject a drop over the share, a run without the drop check, and a run fed over the block's pins.
-FEED_BAD = $(COMPACT_DIR)/feed/bad
-feed-check-bad: $(COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json
-	python3 scripts/make_bad_feed_report.py $(COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json $(FEED_BAD) $(FEED_SHARE_PCT)
+FEED_BAD = $(FEED_COMPACT_DIR)/feed/bad
+feed-check-bad: $(FEED_COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json
+	python3 scripts/make_bad_feed_report.py $(FEED_COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json $(FEED_BAD) $(FEED_SHARE_PCT)
 	@for kind in over missing pins; do \
-		if $(FEED_CHECK) --points $(COMPACT_DIR)/feed/points_$(FEED_PITCH).toml $(FEED_BAD)_$$kind.json > $(FEED_BAD)_$$kind.log; \
+		if $(FEED_CHECK) --points $(FEED_COMPACT_DIR)/feed/points_$(FEED_PITCH).toml $(FEED_BAD)_$$kind.json > $(FEED_BAD)_$$kind.log; \
 		then cat $(FEED_BAD)_$$kind.log; echo "the drop check passed the bad report $$kind"; exit 1; fi; \
 		grep "^FAIL" $(FEED_BAD)_$$kind.log; done
 	@echo "the drop check rejects the three bad reports, as it must"
 
 # Picture of the derivative's drop on VDD at the chosen pitch, for its run record
-feed-picture: $(COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json
-	python3 scripts/drop_picture.py $(COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/ir/VDD.voltage.csv \
-		--def $(COMPACT_DIR)/final/atrium_pm.def --points $(COMPACT_DIR)/feed/points_$(FEED_PITCH).toml \
-		--um-per-pixel 3 --out $(COMPACT_DIR)/feed/drop_vdd_$(FEED_PITCH).png
+feed-picture: $(FEED_COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/report.json
+	python3 scripts/drop_picture.py $(FEED_COMPACT_DIR)/feed/signoff_$(FEED_PITCH)/ir/VDD.voltage.csv \
+		--def $(FEED_COMPACT_DIR)/final/atrium_pm.def --points $(FEED_COMPACT_DIR)/feed/points_$(FEED_PITCH).toml \
+		--um-per-pixel 3 --out $(FEED_COMPACT_DIR)/feed/drop_vdd_$(FEED_PITCH).png
