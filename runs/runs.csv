@@ -58,3 +58,16 @@ release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; loop
 release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; loop clamp and lost-fringe flag,0.117,0.000,0.085,,0,1100599
 release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; step path checks,0.072,0.000,0.084,,0,1105331
 release 1.4; make release in a clean checkout of ef68b9d; kit's cell views; compact derivative,0.168,0.000,0.074,1,0,1087662
+position wrap; first form, top three bits corrected behind the adders; flow's routed report; base,-0.466,-1.683,0.091,,0,
+position wrap; first form, top three bits corrected behind the adders; flow's routed report; compact derivative,-1.720,-12.705,0.080,,0,
+position wrap; second form, turns decided by all four samples and both operands; flow's routed report; base,-1.947,-14.498,0.091,,0,
+position wrap; top bits of early operands inverted; flow's routed report; base,0.113,0.000,0.091,,0,
+position wrap; top bits of early operands inverted; flow's routed report; loop clamp,0.113,0.000,0.091,,0,
+position wrap; top bits of early operands inverted; flow's routed report; loop clamp and lost-fringe flag,0.112,0.000,0.091,,0,
+position wrap; top bits of early operands inverted; flow's routed report; step path checks,0.073,0.000,0.089,,0,
+position wrap; top bits of early operands inverted; flow's routed report; compact derivative,0.061,0.000,0.080,,0,
+position wrap; signoff run --record; kit's cell views; base,0.119,0.000,0.081,,0,1099902
+position wrap; signoff run --record; kit's cell views; loop clamp,0.119,0.000,0.081,,0,1100940
+position wrap; signoff run --record; kit's cell views; loop clamp and lost-fringe flag,0.118,0.000,0.085,,0,1101573
+position wrap; signoff run --record; kit's cell views; step path checks,0.073,0.000,0.084,,0,1106305
+position wrap; signoff run --record; kit's cell views; compact derivative,0.168,0.000,0.074,,0,1088640
