@@ -57,10 +57,12 @@ $(eval $(call wrap_synth,$(WRAP_ECO1_DIR)))
 $(eval $(call wrap_synth,$(WRAP_ECO2_DIR)))
 $(eval $(call wrap_synth,$(WRAP_ECO3_DIR)))
 
-# The derivative's wrapped RTL, ECO 3's, with the derivative's own synthesis script
+# The derivative's wrapped RTL, ECO 3's, with the derivative's own synthesis script, in a folder of its own, since the
+# flow's rules of a build folder would meet those of the wrapped layout's
+WRAP_COMPACT_SYNTH_DIR = build/wrap_compact_rtl
 .PHONY: wrap-compact-synth
 wrap-compact-synth: $(WRAP_ECO3_DIR)/src.files
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(WRAP_COMPACT_DIR) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(WRAP_COMPACT_SYNTH_DIR) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
 		LEVEL_TOOLS=tools/compact.mk RTL="$$(ls $(WRAP_ECO3_DIR)/src/rtl/*.sv | LC_ALL=C sort | xargs)" synth
 
 # The patch on each routed database. It adds no flop, so each revision keeps its scan chains.

@@ -10,7 +10,7 @@ design = "build/wrap_eco3/src/design.json"
 patience = 3
 
 [files]
-synth = "build/wrap_compact/synth/atrium_pm.v"
+synth = "build/wrap_compact_rtl/synth/atrium_pm.v"
 def = "build/wrap_compact/final/atrium_pm.def"
 gds = "build/wrap_compact/final/atrium_pm.gds"
 

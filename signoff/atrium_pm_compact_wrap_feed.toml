@@ -15,6 +15,6 @@ patience = 3
 feed_points = "build/wrap_compact/feed/points_450.toml"
 
 [files]
-synth = "build/wrap_compact/synth/atrium_pm.v"
+synth = "build/wrap_compact_rtl/synth/atrium_pm.v"
 def = "build/wrap_compact/final/atrium_pm.def"
 gds = "build/wrap_compact/final/atrium_pm.gds"
