@@ -113,10 +113,11 @@ The sign-off's power and drop checks confirm this with the block fed only at
 those crossings (``make feed-points``, ``runs/feed_points.rst``). The chip's
 straps were put where they hurt most, the lowest 1 um short of a pitch above
 the block's south edge, so that the south end of every block strap hangs
-unfed for a whole pitch over the logic that draws the most current. The
-figures are release 1.4's, on the kit's cell views (``make feed-points`` and
-the two runs at 750 um in a clean checkout of ``ef68b9d``,
-``runs/release_1_4.rst``):
+unfed for a whole pitch over the logic that draws the most current. At
+450 um the figures are those of the layouts with the position wrap (``make
+feed-points``, ``runs/position_wrap.rst``), equal to release 1.4's, and at
+750 um release 1.4's (a clean checkout of ``ef68b9d``,
+``runs/release_1_4.rst``), all on the kit's cell views:
 
 =================== ============================ ============================ ==========================
 Revision            VDD at 450 um                VSS at 450 um                VDD at 750 um
@@ -159,6 +160,8 @@ total                                                137,550   94.45
 ==================================================== ========= =======
 
 ECO 3, the revision with all three changes, draws 96.76 mW in the same run.
+With the position wrap both figures stay within 0.01 mW (94.45 and 96.76 mW,
+``runs/position_wrap.rst``).
 Release 1.3's sign-off, on an older copy of the cell views, gave 92.47 mW and
 94.72 mW; the kit's views give 2.1 to 2.2% more in every layout
 (``runs/timing_correlation.rst``). Leakage is 0.015 mW of the derivative's
@@ -223,16 +226,16 @@ the launching and capturing registers outside.
 
 The block's Liberty views are written from the kit's own cell views, and the
 sign-off times the same views at every corner from release 1.4 on. Its margins
-at sign-off and in the flow's routed report (both from release 1.4's run in a
-clean checkout of ``ef68b9d``, ``runs/release_1_4.rst``) differ mainly by
-extraction, which gives short nets a little more capacitance in the flow
+at sign-off and in the flow's routed report (both from the sign-off of the
+wrapped layouts, ``runs/position_wrap.rst``) differ mainly by extraction, which
+gives short nets a little more capacitance in the flow
 (``runs/timing_correlation.rst``):
 
 =================== ============================== ==============================
 Layout              sign-off                       flow's routed report
 =================== ============================== ==============================
-base                setup +0.118, hold +0.081 ns   setup +0.113, hold +0.091 ns
-ECO 3               setup +0.072, hold +0.084 ns   setup +0.072, hold +0.089 ns
+base                setup +0.119, hold +0.081 ns   setup +0.113, hold +0.091 ns
+ECO 3               setup +0.073, hold +0.084 ns   setup +0.073, hold +0.089 ns
 derivative          setup +0.168, hold +0.074 ns   setup +0.061, hold +0.080 ns
 =================== ============================== ==============================
 

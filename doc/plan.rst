@@ -192,8 +192,8 @@ both ways give the same bits, and where one does, the filter is linear modulo
 2^40. For example, at +2.2 m/s the samples pass from 0x7F_FFFF_xxxx to
 0x80_0000_xxxx, ``u1`` lies next to the top end, and the four are added as values
 near zero. The choice rests on one register, and the samples of one sum or stage
-lie far closer together than a quarter of the range, so it can fail only across
-a jump of more than a quarter range, which only a preset makes. INVALID covers
+lie far closer together than a quarter of the range, so the choice is wrong only
+across a jump of more than a quarter range, which only a preset makes. INVALID covers
 the filter's settling after it. The wrap is a late change patched into the
 routed database of every revision, and the base's own RTL adds without turning.
 
