@@ -168,9 +168,9 @@ also hold each figure to the record just written:
 
 The runs with the record took 59 to 75 minutes each, the release runs 73 to
 79 minutes, and the machine's memory in use peaked at 39.2 GiB (40,167 MiB) of 47 GiB, with
-no swap. CI (``bash .ci/run``) in a clean clone of ``b4be8b2`` with an empty
-``HOME`` passed 14 of 14 steps in 612 s, the wrap runs of the four wrapped
-copies and ``make wrap-bench-old`` among them.
+no swap. CI (``bash .ci/run``) in a clean clone with an empty ``HOME`` passed
+14 of 14 steps, at ``b4be8b2`` in 612 s and at ``971ab5e`` in 608 s, the wrap
+runs of the four wrapped copies and ``make wrap-bench-old`` among them.
 
 ``make feed-points`` fed ECO 3 and the derivative with the wrap where the
 chip's TopMetal2 straps cross the block's TopMetal1 straps every 450 um. Both
